@@ -85,7 +85,7 @@ $(LANE)/place.odb: $(LANE)/place.hash
 	cp $(LANE_RESULTS)/3_place.odb $@
 
 $(LANE)/cts.hash: FORCE $(LANE)/place.odb
-	@$(HASH) $@ $(LANE)/place.odb flow/fri_lane/cts.mk flow/fri_lane/pre_cts.tcl flow/fri_lane/register_tree.tcl flow/fri_lane/macro_clocks.tcl flow/fri_lane/post_cts.tcl $(LANE_INPUTS)
+	@$(HASH) $@ $(LANE)/place.odb flow/fri_lane/cts.mk flow/fri_lane/pre_cts.tcl flow/fri_lane/register_tree.tcl flow/fri_lane/macro_clocks.tcl flow/fri_lane/clock_reach.tcl flow/fri_lane/post_cts.tcl $(LANE_INPUTS)
 
 $(LANE)/cts.odb: $(LANE)/cts.hash
 	$(LANE_ORFS) do-4_1_cts do-4_cts
@@ -101,10 +101,10 @@ $(LANE)/route.odb: $(LANE)/route.hash
 # The ECO writes 5_route.odb, from which the final stage starts, and runs
 # even when it finds nothing to fix.
 $(LANE)/eco.hash: FORCE $(LANE)/route.odb
-	@$(HASH) $@ $(LANE)/route.odb flow/fri_lane/eco.tcl $(LANE_INPUTS)
+	@$(HASH) $@ $(LANE)/route.odb flow/common/eco.tcl $(LANE_INPUTS)
 
 $(LANE)/eco.odb: $(LANE)/eco.hash
-	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fri_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(LANE_RESULTS)/5_route.odb $@
 
 $(LANE)/final.hash: FORCE $(LANE)/eco.odb

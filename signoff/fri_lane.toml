@@ -19,8 +19,8 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # Every lane port meets a register at the lane's edge, so the top gets the cycle
-# for its wiring less the lane's edge logic: 20% on an input (port buffer, wire,
-# setup) and 25% on an output (scan flop, QN inverter, port buffer into 10 fF).
+# for its wiring less the lane's edge logic: 30% on an input (port buffer, wire,
+# setup, hold buffers for FF) and 25% on an output (scan flop, QN inverter, port buffer into 10 fF).
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [0, 50]
@@ -28,7 +28,7 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 80]
+input_pct = [0, 70]
 output_pct = [0, 75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

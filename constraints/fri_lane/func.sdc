@@ -28,11 +28,13 @@ set lane_outputs [get_ports {tx_* sts_*}]
 
 # Every lane port meets a register at the lane's edge, and the top drives and
 # samples it from registers of its own, so the top gets the cycle for its wiring
-# less what the lane's edge takes. An input keeps 20% (182 ps) in the lane for
-# the port buffer, the wire to the register, setup and uncertainty. An output
+# less what the lane's edge takes. An input keeps 30% (273 ps) in the lane for
+# the port buffer, the wire to the register, setup, uncertainty and the hold
+# buffers that FF needs: with 20% the routed lane missed hold at FF on its
+# input ports by 11.5 ps with no setup left at SS to buffer them. An output
 # keeps 25% (227 ps) for a scan flop's clock-to-output (84 ps at SS), the
 # inverter behind its QN, the port buffer into 10 fF and the uncertainty.
-set_input_delay {*}$core_edge -max [expr {0.80 * $clk_period}] $lane_inputs
+set_input_delay {*}$core_edge -max [expr {0.70 * $clk_period}] $lane_inputs
 set_input_delay {*}$core_edge -min 0 $lane_inputs
 set_output_delay {*}$core_edge -max [expr {0.75 * $clk_period}] $lane_outputs
 set_output_delay {*}$core_edge -min 0 $lane_outputs

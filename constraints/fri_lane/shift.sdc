@@ -29,7 +29,7 @@ set scan_outputs [get_ports {scan_out[*]}]
 set lane_inputs [get_ports {rst_core_n lane_id[*] cmd_* rx_*}]
 set lane_outputs [get_ports {tx_* sts_*}]
 
-set_input_delay {*}$core_edge -max [expr {0.80 * $clk_period}] $lane_inputs
+set_input_delay {*}$core_edge -max [expr {0.70 * $clk_period}] $lane_inputs
 set_input_delay {*}$core_edge -min 0 $lane_inputs
 set_output_delay {*}$core_edge -max [expr {0.75 * $clk_period}] $lane_outputs
 set_output_delay {*}$core_edge -min 0 $lane_outputs

@@ -17,6 +17,9 @@ export LANE_REGISTER_TREE_TRIM = 2
 # the tree in place, so that the port budgets count from the real clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+# registers farther than this from their clock driver get a buffer of their own
+export LANE_CLOCK_REACH_UM = 40
+
 export LANE_SDC = $(PROJECT_ROOT)/constraints/fri_lane/func.sdc
 
 # Repair margins in ps, applied by the hooks of the stages after placement

@@ -3,10 +3,12 @@
 # The core holds the ten macros (7,022 um2) and the synthesized cells with
 # their scan flops (3,483 um2) at 52% utilization, which gives 20,200 um2. We
 # keep the planned width of 170.1 um (3,150 sites) and take 440 rows of
-# 0.27 um, 118.8 um. The core stands one row inside the die at the bottom and
-# the top, so the rails on its edges keep their vias.
-export DIE_AREA = 0 0 170.100 119.340
-export CORE_AREA = 0 0.270 170.100 119.070
+# 0.27 um, 118.8 um. The core stands two rows inside the die at the bottom,
+# where the port pins are on M5: one row in, pdngen removed the bottom rail's
+# vias to M5 for their spacing to the pins (PDN-0195), and that rail read 1.3%
+# of drop. At the top it stands one row in.
+export DIE_AREA = 0 0 170.100 119.610
+export CORE_AREA = 0 0.540 170.100 119.340
 
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2

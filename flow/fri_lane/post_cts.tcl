@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] register_tree.tcl]
 source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] clock_reach.tcl]
 
 # ORFS sources this hook inside a procedure and has dropped SDC_FILE by now.
 set ::clock_tree_built 1

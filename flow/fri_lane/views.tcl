@@ -21,6 +21,12 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end
 write_timing_model -library_name fri_lane_$view_corner $views/fri_lane_$view_corner.lib
 
+# mean clock arrival at the lane's registers, which the top's tree matches
+source /opt/signoff/sdc.tcl
+set latency [open $views/fri_lane_$view_corner.latency w]
+puts $latency [format "%.2f" [mean_clock_arrival clk_core]]
+close $latency
+
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/fri_lane.lef
 }

@@ -1,4 +1,4 @@
-# Timing ECO on the routed and filled lane, which it writes as 5_route.odb
+# Timing ECO on the routed and filled database, which it writes as 5_route.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -21,8 +21,8 @@ proc extract_and_read {spef} {
 }
 extract_and_read $spef
 
-set hold_target $::env(LANE_ECO_HOLD_TARGET)
-set setup_target $::env(LANE_ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_target $::env(ECO_SETUP_TARGET)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 930 [format "ECO entry: setup %.1f ps, hold %.1f ps, targets %s and %s ps" \
@@ -62,13 +62,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets whose pins were added, resized or moved are routed again
+# Nets whose pins were added, resized or moved are routed again. A swap to
+# another threshold flavour keeps the cell's layout, so its nets stay routed.
+proc flavourless {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} bare
+    return $bare
+}
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] \
-            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_location
+        if {$old_location eq [$inst getLocation] && $old_master eq $master} {
+            continue
+        }
+        if {$old_location eq [$inst getLocation] && [flavourless $old_master] eq [flavourless $master]} {
+            incr swapped
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -83,12 +96,23 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 932 "[dict size $touched] nets routed again"
+utl::info FLW 932 "[dict size $touched] nets routed again, $swapped cells swapped in place"
 global_route -end_incremental
 
-# A repair that changed nothing leaves the database as written above.
+# A repair that moved nothing needs no routing. Swapped cells are written out,
+# and a repair that changed nothing leaves the database as written above.
 if {![dict size $touched]} {
-    utl::warn FLW 934 "the repair changed no cell, the routed database passes unchanged"
+    if {!$swapped} {
+        utl::warn FLW 934 "the repair changed no cell, the routed database passes unchanged"
+        exit
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    extract_and_read $spef
+    utl::info FLW 933 [format "ECO exit: setup %.1f ps, hold %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     exit
 }
 
