@@ -223,15 +223,20 @@ module egress #(
     logic         out_clock;
     logic [127:0] stored;
 
+    // The gate follows head_full, a register, and pop selects the new beat.
+    // out_ready comes late in the cycle, and a gate's enable is checked
+    // against the gate's own clock, which runs ahead of the registers' clock.
     clk_gate u_gate (
       .clk     (clk_core),
-      .en      (pop),
+      .en      (head_full),
       .test_en (scan_en),
       .gclk    (out_clock)
     );
 
     always_ff @(posedge out_clock) begin
-      stored <= head_data[slot];
+      if (pop) begin
+        stored <= head_data[slot];
+      end
     end
 
     assign out_data[128*slot +: 128] = stored;

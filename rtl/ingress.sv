@@ -69,9 +69,12 @@ module ingress (
     logic         slot_clock;
     logic [127:0] slot_data;
 
+    // The gate follows in_ready, a register, and beat_valid marks the beats
+    // taken. in_valid comes late in the cycle, and a gate's enable is checked
+    // against the gate's own clock, which runs ahead of the registers' clock.
     clk_gate u_gate (
       .clk     (clk_core),
-      .en      (take),
+      .en      (in_ready),
       .test_en (scan_en),
       .gclk    (slot_clock)
     );
