@@ -65,6 +65,9 @@ export TNS_END_PERCENT = 100
 # find their nearest rows in the spine, up to 130 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 500}
 
+# The same for our own hooks after the tree, where the flow drops the above
+export ENGINE_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
+
 # eight chains of clk_core, two of clk_fabric and one of clk_axi, stitched by location
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place_post.tcl
 export SCAN_CHAINS = clk_core 32 33 34 35 36 37 38 39 clk_fabric 40 41 clk_axi 42
@@ -74,3 +77,31 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # routing: the lanes hold M1 to M6, so the top crosses them on M7 alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# The lanes come off the clock for the tree and get feeds of ours after it,
+# and the top's trees are then delayed to the lanes' registers (clock_feeds.tcl).
+export LANE_VIEWS
+export PRE_CTS_TCL = $(ENGINE_FLOW)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/cts_post.tcl
+export ENGINE_SDC = $(ENGINE_ROOT)/constraints/fri_engine/func.sdc
+export ENGINE_FEED_SPACING_UM = 80
+export ENGINE_FEED_STEP_PS = 16
+export ENGINE_BALANCE_PERCENTILE = 0.9
+export ENGINE_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export ENGINE_BALANCE_STEP_PS = 14
+
+# Repair margins in ps, for the stages after the tree
+export ENGINE_SETUP_MARGIN = 5
+export ENGINE_HOLD_MARGIN = 10
+
+# routing, then an ECO on the routed and filled database
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
+export ECO_HOLD_TARGET = 5
+export ECO_SETUP_TARGET = 0
+
+# final: the lanes' GDS, and M8 and M9 resistance for the drop analysis
+export ADDITIONAL_GDS = $(ENGINE_ROOT)/build/fri_lane/final.gds
+export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW)/pre_final_report.tcl

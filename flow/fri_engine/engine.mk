@@ -25,7 +25,8 @@ ENGINE_INPUTS := flow/fri_engine/config.mk constraints/fri_engine/func.sdc $(KIT
 ENGINE_RTL = $(addprefix rtl/,reset_pipe.sv sync_2ff.sv clk_gate.sv exchange_xbar.sv ingress.sv egress.sv \
 	round_seq.sv chal_fifo.sv axil_regs.sv hash_pipe.sv fri_engine.sv)
 
-.PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-grt \
+.PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-route engine-eco \
+	engine-final engine-route-image engine-signoff \
 	check-floorplan-lane check-floorplan-engine check-floorplan-doctored
 
 # outline from the lane's size
@@ -72,18 +73,60 @@ $(ENGINE)/place.odb: $(ENGINE)/place.hash
 	cp $(ENGINE_RESULTS)/3_6_place_repair_timing.odb $(ENGINE_RESULTS)/3_place.odb
 	cp $(ENGINE_RESULTS)/3_place.odb $@
 
-# Clock tree and global route, for the spine's congestion. Timing repair
-# waits for the lanes' final views, so both steps leave it out here.
-$(ENGINE)/grt.odb: $(ENGINE)/place.odb
-	$(ENGINE_ORFS) SKIP_CTS_REPAIR_TIMING=1 SKIP_INCREMENTAL_REPAIR=1 do-cts do-5_1_grt
-	cp $(ENGINE_RESULTS)/5_1_grt.odb $@
+# clock tree with the lanes' feeds, and repair against the built tree
+$(ENGINE)/cts.hash: FORCE $(ENGINE)/place.odb
+	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl clock_buffers.tcl clock_balance.tcl clock_feeds.tcl) \
+		$(LANE_VIEWS)/fri_lane_slow.latency $(ENGINE_INPUTS)
+
+$(ENGINE)/cts.odb: $(ENGINE)/cts.hash
+	$(ENGINE_ORFS) do-4_1_cts do-4_cts
+	cp $(ENGINE_RESULTS)/4_cts.odb $@
+
+# routing to M7, with fill
+$(ENGINE)/route.hash: FORCE $(ENGINE)/cts.odb
+	@$(HASH) $@ $(ENGINE)/cts.odb flow/fri_engine/pre_global_route.tcl $(ENGINE_INPUTS)
+
+$(ENGINE)/route.odb: $(ENGINE)/route.hash
+	$(ENGINE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	cp $(ENGINE_RESULTS)/5_3_fillcell.odb $@
+
+# The ECO writes 5_route.odb, from which the final stage starts.
+$(ENGINE)/eco.hash: FORCE $(ENGINE)/route.odb
+	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl $(ENGINE_INPUTS)
+
+$(ENGINE)/eco.odb: $(ENGINE)/eco.hash
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ENGINE_RESULTS)/5_route.odb $@
+
+# GDS with the lanes' GDS merged in
+$(ENGINE)/final.hash: FORCE $(ENGINE)/eco.odb
+	@$(HASH) $@ $(ENGINE)/eco.odb flow/fri_engine/pre_final_report.tcl build/fri_lane/final.gds $(ENGINE_INPUTS)
+
+$(ENGINE)/final.odb: $(ENGINE)/final.hash
+	$(ENGINE_ORFS) do-finish do-gds
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE)/final.gds
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE)/final.v
+	cp $(ENGINE_RESULTS)/6_final.odb $@
+
+ENGINE_LEFS := $(LANE_LEFS) $(abspath $(LANE_VIEWS))/fri_lane.lef
+
+$(ENGINE)/route.png: $(ENGINE)/final.odb flow/common/layout_image.py
+	$(PYTHON_EXE) flow/common/layout_image.py $(ENGINE_RESULTS)/6_final.def $@ --lef $(ENGINE_LEFS) --width 1200
+
+engine-cts: $(ENGINE)/cts.odb
+engine-route: $(ENGINE)/route.odb
+engine-eco: $(ENGINE)/eco.odb
+engine-final: $(ENGINE)/final.odb
+engine-route-image: $(ENGINE)/route.png
+
+engine-signoff: $(ENGINE)/final.odb
+	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(ENGINE_CORES)
 
 engine-outline: $(ENGINE)/floorplan/floorplan.mk
 engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/floorplan.odb
 engine-gplace: $(ENGINE)/place_gp.odb
 engine-place: $(ENGINE)/place.odb
-engine-grt: $(ENGINE)/grt.odb
 
 # floorplan and scan targets of each level
 CHECK_FLOORPLAN := FLOW_HOME=$(FLOW_HOME) openroad -python -exit -no_splash flow/check/check_floorplan.py

@@ -1,0 +1,31 @@
+# After the tree: lanes fed, constraints against the built clock, then timing repair at both corners
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+source /opt/signoff/sdc.tcl
+source [file join $::env(ENGINE_ROOT) flow fri_engine clock_buffers.tcl]
+source [file join $::env(ENGINE_ROOT) flow fri_engine clock_balance.tcl]
+source [file join $::env(ENGINE_ROOT) flow fri_engine clock_feeds.tcl]
+
+# ORFS sources this hook inside a procedure and has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+source $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+set ::env(SETUP_SLACK_MARGIN) $::env(ENGINE_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ENGINE_HOLD_MARGIN)
+# Scan hops between the tree's branches need hold buffers at FF, more than
+# the default share of new buffers allows (RSZ-0060).
+repair_timing_helper -max_buffer_percent 40
+
+detailed_placement {*}$::env(ENGINE_LEGALIZE_ARGS)
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,22 @@
+# Before the tree: clock wire parasitics, and the lanes taken off the clock
+
+# The platform estimates clock wires at 51 ohm/um, and the tree routes
+# mostly on M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the lanes on a macro tree of their own. They get
+# feeds of ours once the tree is built (clock_feeds.tcl), and the top's
+# registers are then delayed to the lanes' own insertion delay.
+set ::engine_lane_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fri_lane"} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk_core]
+    if {[$clock_pin getNet] eq "NULL"} {
+        utl::error FLW 980 "lane [$inst getName] has no clock"
+    }
+    lappend ::engine_lane_clocks [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+}
+utl::info FLW 981 "[llength $::engine_lane_clocks] lane clock pins taken off for the tree"
