@@ -332,6 +332,11 @@ module fri_engine_tb;
   // out_ready patterns: 0 always ready, 1 random, 2 single-cycle drops, 3 long stalls
   int egress_mode = 0;
 
+  // With egress_hold_beat set, the beat after that many taken beats waits
+  // until the end of core cycle egress_hold_until.
+  int egress_hold_beat = -1;
+  int egress_hold_until = 0;
+
   // drivers
   always @(negedge clk_core) begin
     if (ingress_queue.size() != 0 && $urandom_range(99) >= ingress_gap_percent) begin
@@ -353,6 +358,8 @@ module fri_engine_tb;
       2: out_ready <= ($urandom_range(99) >= 8);
       default: out_ready <= ($urandom_range(99) < 3) ? ~out_ready : out_ready;
     endcase
+    if (egress_beats_taken == egress_hold_beat && core_cycle < egress_hold_until)
+      out_ready <= 1'b0;
   end
 
   always @(negedge clk_fabric) begin
@@ -457,6 +464,7 @@ module fri_engine_tb;
   int previous_last_write = -1;
   int previous_last_read = -1;
   int last_busy_fall_cycle = 0;
+  int last_busy_rise_cycle = 0;
   int read_cycles [LANES][$];
   int partner_cycles [LANES][$];
   logic [3:0] round_shown = '0;
@@ -622,8 +630,10 @@ module fri_engine_tb;
         end
       end
 
-      if (sts_busy && !busy_previous)
+      if (sts_busy && !busy_previous) begin
         busy_rises++;
+        last_busy_rise_cycle = core_cycle;
+      end
       if (!sts_busy && busy_previous) begin
         finish_round();
         busy_falls++;
@@ -964,11 +974,12 @@ module fri_engine_tb;
 
     // Builds the expected ingress, rounds and egress of an accepted job, and
     // the resident tile that it leaves.
-    static task expect_job(int first, int rounds, bit resident, int tiles, ref beat_t job_beats [$]);
+    static task expect_job(int first, int rounds, bit resident, int tiles, ref beat_t job_beats [$],
+                           input int release_pending = 0);
       element_t state [LANES][LANE_ELEMENTS];
       element_t stream [TILE_ELEMENTS];
       element_t challenge [4];
-      int base = chal_released;
+      int base = chal_released + release_pending;
       if (base + rounds > chal_sequence.size())
         fail("bench error: a job starts before its challenges are queued");
       for (int k = 0; k < rounds; k++)
@@ -1009,9 +1020,11 @@ module fri_engine_tb;
     endtask
 
     // Sets up the bench for a job about to be started. job_code is the code
-    // with which the design must refuse it, or 0 if it must run.
+    // with which the design must refuse it, or 0 if it must run. A job set up
+    // while the previous one still waits to release its challenges names
+    // their count in release_pending.
     static task prepare_job(int first, int rounds, bit resident, int tiles, output beat_t job_beats [$],
-                            input int forced_code = -1);
+                            input int forced_code = -1, input int release_pending = 0);
       int code = refusal_code(first, rounds, resident, tiles);
       job_beats.delete();
       if (job_running)
@@ -1021,7 +1034,7 @@ module fri_engine_tb;
       job_code = code;
       job_rises_at_start = busy_rises;
       if (code == 0) begin
-        expect_job(first, rounds, resident, tiles, job_beats);
+        expect_job(first, rounds, resident, tiles, job_beats, release_pending);
         job_first = first;
         job_rounds = rounds;
         job_falls_at_start = busy_falls;
@@ -1331,12 +1344,84 @@ module fri_engine_tb;
       expect_idle_status(0);
     endtask
 
-    // consecutive jobs of 3, 4, 1 and 2 rounds, challenges pushed whenever there is room
+    // A START presented around the end of the job ahead of it. That job's
+    // last egress beat is held and taken offset core cycles after the axi
+    // edge at which the START is presented. A START that the core sees while
+    // the job ahead runs is refused with code 5 and sent again. One seen
+    // later, in the first idle cycle too, runs by its own JOB_CFG, whose
+    // round count differs from the job ahead's.
+    static task start_at_job_end(int offset, output bit refused);
+      beat_t job_beats [$];
+      logic [1:0] response;
+      int falls;
+      int rises;
+      int waited = 0;
+      string what = $sformatf("START at %0d cycles from the last beat of the job ahead: ", offset);
+      queue_challenges(4);
+      wait_challenges(4);
+
+      // the job ahead: round 8 of a new tile, two egress beats
+      egress_hold_beat = egress_beats_taken + 1;
+      egress_hold_until = 1 << 30;
+      start_job(8, 1, 1'b0, 1, job_beats);
+      while (!(out_valid && egress_beats_taken == egress_hold_beat) && waited < 5000) begin
+        core_step();
+        waited++;
+      end
+      if (waited >= 5000)
+        fail({what, "the last beat never came"});
+
+      // the next job: rounds 9 to 11 of the resident tile
+      write_register(REG_JOB_CFG, job_word(9, 3, 1'b1, 1));
+      prepare_job(9, 3, 1'b1, 1, job_beats, 0, 1);
+      falls = busy_falls;
+      rises = busy_rises;
+      // The START is at the port for the fourth axi edge from here, core
+      // cycle + 9, and the held beat is taken offset cycles after that edge.
+      axi_step();
+      egress_hold_until = core_cycle + 8 + offset;
+      axi_step(4);
+      job_start_time = $realtime;
+      axi_write(REG_CTRL, 32'h1, response, 4'hF, 1'b1, 1'b1);
+      if (response !== RESP_OKAY)
+        fail($sformatf("%sanswered %b", what, response));
+      waited = 0;
+      while (busy_falls == falls && waited < 200) begin
+        core_step();
+        waited++;
+      end
+      if (waited >= 200)
+        fail({what, "the job ahead did not end"});
+      core_step(8);
+      egress_hold_beat = -1;
+
+      refused = busy_rises == rises;
+      if (refused) begin
+        expect_register(REG_ERROR, 5, 32'hF, what);
+        expect_register(REG_IRQ_STATUS, 32'h3, 32'h3, what);
+        write_register(REG_IRQ_STATUS, 32'h3);
+        job_rises_at_start = busy_rises;
+        job_falls_at_start = busy_falls;
+        issue_start();
+      end else begin
+        expect_register(REG_IRQ_STATUS, 32'h0, 32'h2, what);
+        job_falls_at_start = falls + 1;
+      end
+      note($sformatf("%s%s", what, refused ? "refused" : $sformatf("taken, sts_busy low for %0d cycles",
+                                                                    last_busy_rise_cycle - last_busy_fall_cycle)));
+      finish_job();
+      clear_irq();
+    endtask
+
+    // consecutive jobs of 3, 4, 1 and 2 rounds, challenges pushed whenever
+    // there is room, then a START swept over the end of a job
     static task test_jobs();
       beat_t job_beats [$];
-      watchdog_cycles = 30000;
+      int refusals = 0;
+      int starts = 0;
+      watchdog_cycles = 50000;
       bring_up();
-      load_basis(0, 9);
+      load_basis(0, 11);
       ingress_junk = 1'b1;
       chal_enable = 1'b0;
       queue_challenges(10);
@@ -1357,6 +1442,18 @@ module fri_engine_tb;
       start_job(8, 2, 1'b1, 1, job_beats);
       finish_job();
       clear_irq();
+
+      // START swept over the end of a job, one core cycle a step
+      for (int offset = -4; offset <= 4; offset++) begin
+        bit refused;
+        start_at_job_end(offset, refused);
+        if (refused)
+          refusals++;
+        else
+          starts++;
+      end
+      if (refusals == 0 || starts == 0)
+        fail($sformatf("the START sweep did not cross a job's end: %0d refused, %0d started", refusals, starts));
       expect_idle_status(0);
     endtask
 
