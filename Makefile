@@ -4,6 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 NUM_CORES ?= 8
 
+# threads for sign-off runs, which are not a stage's input
+SIGNOFF_CORES ?= 4
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .SUFFIXES:
@@ -140,7 +143,7 @@ lane-route-image: $(LANE)/route.png
 lane-views: $(LANE_VIEWS)/fri_lane.lef
 
 lane-signoff: $(LANE)/final.odb
-	signoff run signoff/fri_lane.toml --out $(LANE)/signoff -j $(NUM_CORES)
+	signoff run signoff/fri_lane.toml --out $(LANE)/signoff -j $(SIGNOFF_CORES) --record
 
 # scan shift through every chain of the final netlist
 lane-scan: $(LANE)/final.odb
@@ -212,5 +215,37 @@ $(CI)/fri_engine_synth/synth.v: $(KIT_STAMP) flow/fri_engine/synth_blackbox.tcl 
 
 ci-early-engine: $(CI)/fri_engine_synth/synth.v
 	signoff run signoff/fri_engine.toml --early $< --out $(CI)/fri_engine_early -j $(NUM_CORES)
+
+# Sign-off: every level to GDS, each level's sign-off run after the levels
+# below it, then the project's own checks, each of which also fails once on a
+# bad input. -k lets every check run and report before make fails.
+CHECKS := build/checks
+.PHONY: signoff signoff-runs own-checks check-flat-timing check-figures test-checks
+
+signoff:
+	$(MAKE) lane-final lane-views engine-final
+	$(MAKE) signoff-runs
+	$(MAKE) -k own-checks
+
+signoff-runs:
+	$(MAKE) lane-signoff
+	$(MAKE) engine-signoff
+
+own-checks: lane-scan lane-scan-broken check-flat-timing check-figures test-checks
+
+check-flat-timing: $(LANE)/final.odb $(ENGINE)/final.odb
+	$(PYTHON_EXE) flow/check/flat_timing.py --lib-dir $(KIT_DIR)/lib/NLDM \
+		--lane-netlist $(LANE)/final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
+		--top-netlist $(ENGINE)/final.v --top-spef $(ENGINE_RESULTS)/6_final.spef \
+		--jobs 2 --threads 1 --out $(CHECKS)/flat --summary $(CHECKS)/flat/summary.txt
+
+check-figures: $(LANE)/final.odb $(ENGINE)/final.odb
+	openroad -python -exit -no_splash flow/check/figures.py \
+		--lane-odb $(LANE)/final.odb --top-odb $(ENGINE)/final.odb \
+		--lane-report $(LANE)/signoff/report.json --top-report $(ENGINE)/signoff/report.json \
+		--summary $(CHECKS)/figures.txt
+
+test-checks: $(LANE)/final.odb $(ENGINE)/final.odb
+	tests/cases/checks/run.sh $(LANE)/final.odb $(ENGINE)/final.odb
 
 ci: ci-model test-kit ci-flow test-flow-checks check-floorplan-lane ci-early-lane ci-early-engine ci-function

@@ -3,7 +3,7 @@
 ENGINE := build/fri_engine
 ENGINE_RESULTS := $(ENGINE)/orfs/results/asap7/fri_engine/base
 ENGINE_REPORTS := $(ENGINE)/orfs/reports/asap7/fri_engine/base
-ENGINE_CORES ?= 4
+ENGINE_CORES ?= 8
 
 # The lanes' abstract and Liberty views. A run may point this at other views.
 LANE_VIEWS ?= build/fri_lane/views
@@ -119,8 +119,12 @@ engine-eco: $(ENGINE)/eco.odb
 engine-final: $(ENGINE)/final.odb
 engine-route-image: $(ENGINE)/route.png
 
-engine-signoff: $(ENGINE)/final.odb
-	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(ENGINE_CORES)
+# feed points at the bumps, from the final layout's M9 straps
+signoff/fri_engine.power.toml: $(ENGINE)/final.odb flow/fri_engine/bumps.py
+	openroad -python -exit -no_splash flow/fri_engine/bumps.py $(ENGINE)/final.odb $@
+
+engine-signoff: $(ENGINE)/final.odb signoff/fri_engine.power.toml
+	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(SIGNOFF_CORES) --record
 
 engine-outline: $(ENGINE)/floorplan/floorplan.mk
 engine-synth: $(ENGINE)/synth.v
