@@ -104,10 +104,11 @@ $(LANE)/route.odb: $(LANE)/route.hash
 # The ECO writes 5_route.odb, from which the final stage starts, and runs
 # even when it finds nothing to fix.
 $(LANE)/eco.hash: FORCE $(LANE)/route.odb
-	@$(HASH) $@ $(LANE)/route.odb flow/common/eco.tcl $(LANE_INPUTS)
+	@$(HASH) $@ $(LANE)/route.odb flow/common/eco.tcl flow/common/eco_swaps.tcl $(LANE_INPUTS)
 
 $(LANE)/eco.odb: $(LANE)/eco.hash
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps
 	cp $(LANE_RESULTS)/5_route.odb $@
 
 $(LANE)/final.hash: FORCE $(LANE)/eco.odb

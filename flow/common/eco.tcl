@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # Extraction drops the router's patches, so the database goes out as it came
 # in first, and is written again only after a repair and a new route.
 write_db $::env(RESULTS_DIR)/5_route.odb
+file delete -force $::env(RESULTS_DIR)/5_4_eco_swaps.txt
 
 # extracted parasitics, read for each corner
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -69,7 +70,7 @@ proc flavourless {master} {
     return $bare
 }
 set touched {}
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -79,7 +80,7 @@ foreach inst [$block getInsts] {
             continue
         }
         if {$old_location eq [$inst getLocation] && [flavourless $old_master] eq [flavourless $master]} {
-            incr swapped
+            lappend swaps $name $master
             continue
         }
     }
@@ -96,23 +97,22 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 932 "[dict size $touched] nets routed again, $swapped cells swapped in place"
+utl::info FLW 932 "[dict size $touched] nets routed again, [expr {[llength $swaps] / 2}] cells swapped in place"
 global_route -end_incremental
 
-# A repair that moved nothing needs no routing. Swapped cells are written out,
-# and a repair that changed nothing leaves the database as written above.
+# A repair that moved nothing needs no routing. The extraction above dropped
+# the router's patches, so swapped cells go onto the database as written at
+# the start, in a session of its own (eco_swaps.tcl).
 if {![dict size $touched]} {
-    if {!$swapped} {
+    if {![llength $swaps]} {
         utl::warn FLW 934 "the repair changed no cell, the routed database passes unchanged"
         exit
     }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    write_db $::env(RESULTS_DIR)/5_route.odb
-    extract_and_read $spef
-    utl::info FLW 933 [format "ECO exit: setup %.1f ps, hold %.1f ps" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set swap_file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+    foreach {name master} $swaps {
+        puts $swap_file [list $name $master]
+    }
+    close $swap_file
     exit
 }
 

@@ -92,10 +92,11 @@ $(ENGINE)/route.odb: $(ENGINE)/route.hash
 
 # The ECO writes 5_route.odb, from which the final stage starts.
 $(ENGINE)/eco.hash: FORCE $(ENGINE)/route.odb
-	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl $(ENGINE_INPUTS)
+	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl flow/common/eco_swaps.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/eco.odb: $(ENGINE)/eco.hash
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
 # GDS with the lanes' GDS merged in

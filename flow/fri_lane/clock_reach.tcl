@@ -4,7 +4,9 @@
 # the basis clock gate's branch, and their clock pins read 64.6 ps of slew at
 # TT against sign-off's 60. Each clock net that has sinks more than
 # LANE_CLOCK_REACH_UM (Manhattan) from its driver gets one buffer at the
-# centre of those sinks, which then drives them alone.
+# centre of those sinks, which then drives them alone. A buffer added below
+# the leaf put one of them 56 ps after the mean at SS, past the 45 ps that
+# sign-off allows a port register.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(LANE_CLOCK_REACH_UM) * $dbu}]
@@ -58,7 +60,15 @@ foreach entry $far_nets {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    [$buffer findITerm A] connect $net
+    # Driven from the leaf buffer's own input, the new buffer takes the leaf's
+    # place in the tree rather than adding a level, so its registers stay near
+    # the mean arrival that the port budgets count from.
+    set feed $net
+    set leaf [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$leaf getMaster] getName]]} {
+        set feed [[$leaf findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $reach_net
     # at the sinks' centre, legalized with the rest after repair
     $buffer setLocation [expr {round($sum_x / double([llength $far]))}] [expr {round($sum_y / double([llength $far]))}]
