@@ -92,9 +92,13 @@ module chal_fifo (
     logic         entry_clock;
     logic [127:0] stored;
 
+    // The entry at the write pointer takes chal_data in every cycle that
+    // chal_ready is high, and holds it once a push moves the pointer on. Its
+    // gate thus follows registers alone, since chal_valid comes late in the
+    // cycle and a gate's enable is checked against the gate's early clock.
     clk_gate u_gate (
       .clk     (clk_fabric),
-      .en      (push && write_pointer[1:0] == 2'(index)),
+      .en      (chal_ready && write_pointer[1:0] == 2'(index)),
       .test_en (scan_en),
       .gclk    (entry_clock)
     );
