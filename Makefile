@@ -79,6 +79,7 @@ $(LANE)/place_gp.hash: FORCE $(LANE)/floorplan.odb
 $(LANE)/place_gp.odb: $(LANE)/place_gp.hash
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(LANE_RESULTS)/3_3_place_gp.odb $@
+	cp $(LANE_RESULTS)/scan_chains.txt $(LANE)/scan_chains.txt
 
 $(LANE)/place.hash: FORCE $(LANE)/place_gp.odb
 	@$(HASH) $@ $(LANE)/place_gp.odb flow/fri_lane/place.mk flow/common/connect_supplies.tcl $(LANE_INPUTS)
@@ -148,14 +149,25 @@ lane-signoff: $(LANE)/final.odb
 
 # scan shift through every chain of the final netlist
 lane-scan: $(LANE)/final.odb
-	tests/scan/run.sh $(LANE)/final.v $(LANE_RESULTS)/scan_chains.txt $(LANE)/scan
+	tests/scan/run.sh $(LANE)/final.v $(LANE)/scan_chains.txt $(LANE)/scan
 
 # the same simulation must fail on a copy with one chain cut
 lane-scan-broken: $(LANE)/final.odb
 	mkdir -p $(LANE)/scan_broken
 	$(PYTHON_EXE) tests/scan/break_chain.py $(LANE)/final.v $(LANE)/scan_broken/final.v
-	if tests/scan/run.sh $(LANE)/scan_broken/final.v $(LANE_RESULTS)/scan_chains.txt $(LANE)/scan_broken; then \
+	if tests/scan/run.sh $(LANE)/scan_broken/final.v $(LANE)/scan_chains.txt $(LANE)/scan_broken; then \
 		echo "scan: the simulation passed a netlist with a cut chain"; exit 1; fi
+
+# four-state simulation of the final netlist: no control output unknown after reset
+lane-netsim: $(LANE)/final.odb
+	tests/netsim/run.sh fri_lane $(LANE)/netsim $(LANE)/final.v
+
+# the same simulation must fail on a copy whose reset flop is tied off
+lane-netsim-broken: $(LANE)/final.odb
+	mkdir -p $(LANE)/netsim_broken
+	$(PYTHON_EXE) tests/netsim/break_reset.py $(LANE)/final.v $(LANE)/netsim_broken/final.v --flop reset_edge.rst_n_out
+	if tests/netsim/run.sh fri_lane $(LANE)/netsim_broken $(LANE)/netsim_broken/final.v; then \
+		echo "netsim: the simulation passed a lane whose reset flop is tied off"; exit 1; fi
 
 # layout picture of the placed lane
 LANE_LEFS := $(addprefix $(CURDIR)/$(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
@@ -221,7 +233,7 @@ ci-early-engine: $(CI)/fri_engine_synth/synth.v
 # below it, then the project's own checks, each of which also fails once on a
 # bad input. -k lets every check run and report before make fails.
 CHECKS := build/checks
-.PHONY: signoff signoff-runs own-checks check-flat-timing check-figures test-checks
+.PHONY: signoff signoff-runs own-checks check-flat-timing check-figures test-checks lane-netsim lane-netsim-broken
 
 signoff:
 	$(MAKE) lane-final lane-views engine-final
@@ -232,7 +244,8 @@ signoff-runs:
 	$(MAKE) lane-signoff
 	$(MAKE) engine-signoff
 
-own-checks: lane-scan lane-scan-broken check-flat-timing check-figures test-checks
+own-checks: lane-scan lane-scan-broken engine-scan engine-scan-broken lane-netsim lane-netsim-broken \
+	engine-netsim engine-netsim-broken check-flat-timing check-figures test-checks
 
 check-flat-timing: $(LANE)/final.odb $(ENGINE)/final.odb
 	$(PYTHON_EXE) flow/check/flat_timing.py --lib-dir $(KIT_DIR)/lib/NLDM \

@@ -26,7 +26,7 @@ ENGINE_RTL = $(addprefix rtl/,reset_pipe.sv sync_2ff.sv clk_gate.sv exchange_xba
 	round_seq.sv chal_fifo.sv axil_regs.sv hash_pipe.sv fri_engine.sv)
 
 .PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-route engine-eco \
-	engine-final engine-route-image engine-signoff \
+	engine-final engine-route-image engine-signoff engine-netsim engine-netsim-broken engine-scan engine-scan-broken \
 	check-floorplan-lane check-floorplan-engine check-floorplan-doctored
 
 # outline from the lane's size
@@ -62,6 +62,7 @@ $(ENGINE)/place_gp.hash: FORCE $(ENGINE)/floorplan.odb
 $(ENGINE)/place_gp.odb: $(ENGINE)/place_gp.hash
 	$(ENGINE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(ENGINE_RESULTS)/3_3_place_gp.odb $@
+	cp $(ENGINE_RESULTS)/scan_chains.txt $(ENGINE)/scan_chains.txt
 
 $(ENGINE)/place.hash: FORCE $(ENGINE)/place_gp.odb
 	@$(HASH) $@ $(ENGINE)/place_gp.odb $(ENGINE_INPUTS)
@@ -123,6 +124,29 @@ engine-route-image: $(ENGINE)/route.png
 # feed points at the bumps, from the final layout's M9 straps
 signoff/fri_engine.power.toml: $(ENGINE)/final.odb flow/fri_engine/bumps.py
 	openroad -python -exit -no_splash flow/fri_engine/bumps.py $(ENGINE)/final.odb $@
+
+# four-state simulation of the final netlist with the lanes' final netlist
+engine-netsim: $(ENGINE)/final.odb $(LANE)/final.odb
+	tests/netsim/run.sh fri_engine $(ENGINE)/netsim $(ENGINE)/final.v $(LANE)/final.v
+
+engine-netsim-broken: $(ENGINE)/final.odb $(LANE)/final.odb
+	mkdir -p $(ENGINE)/netsim_broken
+	$(PYTHON_EXE) tests/netsim/break_reset.py $(ENGINE)/final.v $(ENGINE)/netsim_broken/final.v --flop 'u_axi_reset.stage[0]'
+	if tests/netsim/run.sh fri_engine $(ENGINE)/netsim_broken $(ENGINE)/netsim_broken/final.v $(LANE)/final.v; then \
+		echo "netsim: the simulation passed a top whose AXI reset flop is tied off"; exit 1; fi
+
+# scan shift through every chain of the top, the lanes' chains included
+ENGINE_SCAN := SCAN_TOP=fri_engine SCAN_CLOCKS="clk_core clk_axi clk_fabric" SCAN_RESETS="rst_core_n rst_axi_n rst_fabric_n" \
+	SCAN_LANE_NETLIST=$(LANE)/final.v SCAN_LANE_CHAINS=$(LANE)/scan_chains.txt SCAN_JOBS=$(ENGINE_CORES)
+
+engine-scan: $(ENGINE)/final.odb $(LANE)/final.odb
+	$(ENGINE_SCAN) tests/scan/run.sh $(ENGINE)/final.v $(ENGINE)/scan_chains.txt $(ENGINE)/scan
+
+engine-scan-broken: $(ENGINE)/final.odb $(LANE)/final.odb
+	mkdir -p $(ENGINE)/scan_broken
+	$(PYTHON_EXE) tests/scan/break_chain.py $(ENGINE)/final.v $(ENGINE)/scan_broken/final.v
+	if $(ENGINE_SCAN) tests/scan/run.sh $(ENGINE)/scan_broken/final.v $(ENGINE)/scan_chains.txt $(ENGINE)/scan_broken; then \
+		echo "scan: the simulation passed a top netlist with a cut chain"; exit 1; fi
 
 engine-signoff: $(ENGINE)/final.odb signoff/fri_engine.power.toml
 	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(SIGNOFF_CORES) --record
