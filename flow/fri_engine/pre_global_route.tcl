@@ -2,3 +2,9 @@
 
 set ::env(SETUP_SLACK_MARGIN) $::env(ENGINE_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ENGINE_HOLD_MARGIN)
+
+# After global routing about a thousand endpoints missed setup by up to
+# 290 ps, and repair of all their negative slack had not ended after 20
+# minutes. Each endpoint's worst path is repaired all the same, and the total
+# is followed for the worst 30% only.
+set ::env(TNS_END_PERCENT) 30
