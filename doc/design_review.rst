@@ -5,7 +5,7 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Only faults that could be shown with a failing case were kept. Each was then fixed
-in the *Umangite-FRI specification*, or kept with a reason. R14 to R16 came up
+in the *Umangite-FRI specification*, or kept with a reason. R14 to R17 came up
 later and were reviewed the same way, and any later change to the architecture
 is added here too.
 
@@ -80,7 +80,8 @@ top-level testbench, selected with ``+test=`` (for example
      - medium
      - The first stage's valid takes ``rst_fabric_n`` straight from the port. A
        beat in the first cycle after the reset is carried, and none during it.
-     - ``fabric_reset``, and the four-state reset simulation (to be run)
+     - ``fabric_reset``, and the four-state reset simulation of the final
+       netlists (``make lane-netsim engine-netsim``)
    * - R7
      - 1,028 ingress and egress pins against about 625 pin tracks in three 10 um
        channel mouths, and about 2,140 wires at the spine's centre against about
@@ -90,8 +91,9 @@ top-level testbench, selected with ``+test=`` (for example
        on M7 over the south lane to column registers in the spine. The spine
        keeps a quarter of its tracks spare, and lanes of 170 x 118 um give a
        111 um spine.
-     - global route of the top, no overflow on M4 and M6 in the spine (to be
-       run), and the floorplan check of pins per edge and column (to be run)
+     - global route of the top, no overflow on any layer (runs fri_engine
+       placement and pass-2), and the floorplan check of pins per edge and
+       column (``make check-floorplan-engine``)
    * - R8
      - With one feed point per bump every 50 um, the macros alone gave about
        1.7% of drop against a top share of 1.75%.
@@ -109,7 +111,8 @@ top-level testbench, selected with ``+test=`` (for example
      - The spine's core registers hang on branches delayed by the lane's
        insertion delay, read for each corner from the lane's timing views.
      - flat timing at the slow and fast corners with every lane's parasitics,
-       reporting the clock arrival spread and the exchange hold (to be run)
+       reporting the clock arrival spread and the exchange hold
+       (``make check-flat-timing``)
    * - R10
      - Cell ceilings of 52,000 per lane and 34,000 at the top, allowed 1.5 times
        over, let a lane of 78,000 cells pass. That would hide a multiplier
@@ -172,3 +175,17 @@ top-level testbench, selected with ``+test=`` (for example
        between the two clocks in the constraints.
      - timing of the top at the slow and fast corners, and flat timing (to be
        run)
+   * - R17
+     - After the top's clock tree, ``in_valid``, ``out_ready`` and
+       ``chal_valid`` reached clock-gate enables late in the cycle. A gate's
+       enable is checked against the gate's own clock, about 150 ps ahead of
+       the registers, and the port budget counts from the registers' mean
+       arrival, so these paths missed setup by up to 370 ps at SS.
+     - high
+     - Every clock gate behind a port follows registers alone: the ingress
+       slots follow ``in_ready``, the egress output stage follows its head
+       entry being full with the pop selecting the data, and a challenge entry
+       follows ``chal_ready`` and the write pointer.
+     - top timing after the clock tree (run fri_engine pass-2), and the bench
+       runs ``backpressure``, ``jobs`` and ``workload``
+

@@ -14,3 +14,5 @@ A new reader is best served by the documents in this order:
   and the tests that cover them.
 * *Umangite-FRI integration notes*, what the chip must provide and what is
   handed over.
+* *Umangite-FRI sign-off*, how each level is signed off and the project's own
+  checks beside the sign-off command.

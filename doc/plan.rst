@@ -528,16 +528,27 @@ macros whose read feeds the twiddle directly.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk_core`` enters at the centre of the north edge, runs down the central
-channel to the spine and branches east and west to four taps, one under each
-column at x = 93 + 180 s. Each tap drives the clock pins of its column's two
-lanes, 55.5 um north and south of it. The branches to the inner taps are padded
-to match the outer ones. A lane's own tree adds roughly 150 to 300 ps, so the
-spine's core registers hang on branches delayed by the lane's insertion delay,
-read for each corner from the lane's timing views. Core skew is held within
-100 ps across the hierarchy, lanes' registers included, and the exchange hop's
-hold is judged on flat timing at the fast corner. ``clk_axi`` and ``clk_fabric``
-enter on the north edge beside ``clk_core``.
+``clk_core`` enters at the centre of the north edge and runs down the central
+channel to the spine. The tree builder sees only the top's registers and clock
+gates, and the lanes get feeds of our own. From a split in the middle of the
+spine an H-tree of equal branches runs east and west to the middle of each
+half, then to the four columns at x = 93 + 180 s, then 55 um north and south
+to the lanes' clock pins, so the eight pins are clocked within a few
+picoseconds of each other.
+
+A lane's own tree adds about 230 ps at SS and 140 ps at FF, which the lane's
+views give as the mean arrival at its registers. The top's registers are
+brought to the same arrival in two steps. First every clock gate, then every
+leaf of the tree gets delay buffers ahead of it until its registers reach the
+90th percentile of the leaves' mean arrivals, which takes the tree builder's
+spread of about 90 ps down to about 40 ps. Then the whole clk_core tree, or the
+lanes' feed if it is the later one, is delayed until the top's registers and
+the lanes' registers have the same mean arrival at SS. The clk_axi tree is
+delayed to the clk_core registers in the same way, since the AXI side and the
+core exchange data synchronously. Core skew is held within 100 ps across the
+hierarchy, lanes' registers included, and the exchange hop's hold is judged
+on flat timing at the fast corner. ``clk_axi`` and ``clk_fabric`` enter on the
+north edge beside ``clk_core``.
 
 Sizes and margins
 -----------------
@@ -554,6 +565,9 @@ specification's starting utilization of 52% need 10,422 / 0.52 = 20,042 um2 of
 lane. The chosen outline of 170 x 118 um gives 20,060 um2, which is 52.0%. The
 macro's Liberty gives its area as 688 um2 rather than the 702 um2 of its
 outline, so a report that counts the macros by Liberty area reads about 51%.
+The core is 170.1 x 118.8 um (440 rows). The die adds two rows below it, where
+the port pins stand on M5 and the bottom rail needs room for its vias, and one
+row above it, which gives a lane outline of 170.1 x 119.61 um.
 
 Macro rows
 ~~~~~~~~~~

@@ -20,9 +20,13 @@ fri_lane pass-1                sign-off        +13.2           0             -1.
 fri_lane pass-2                sign-off        +4.8            0             -11.5          0         0          3,867
 fri_lane eco-1 (clock slew)    ECO route       --              --            --             --        504,576    --
 fri_engine placement           global route    +5.0 *est.*     0             +10.7 *est.*   0         --         --
+fri_lane pass-4 (ECO reroute)  ECO route       -1.0 *est.*     --            +7.9 *est.*    0         crashed    --
+fri_lane pass-4 (ECO swap)     sign-off        +2.8            0             +6.9           0         11,546     3,907
+fri_lane pass-5                sign-off        +9.3            0             +6.8           0         0          3,904
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
-The causes and fixes behind the lane's runs are in the run record *fri_lane
-first pass: clock tree to sign-off*, the top's in *fri_engine placement with
+The causes and fixes behind the lane's runs are in the run records *fri_lane
+first pass: clock tree to sign-off* and *fri_lane pass 5: drop, hold and clock
+slew closed*, the top's in *fri_engine placement with
 the routed lane's views*, and the cell counts in *First synthesis and the
 lane count*.
