@@ -212,7 +212,7 @@ ci-model:
 	python3 model/gen_vectors.py --check
 
 ci-function:
-	signoff run signoff/fri_engine.toml --only lock,design,bench,mutants --out $(CI)/fri_engine -j $(NUM_CORES)
+	signoff run signoff/fri_engine.toml --only lock,design,bench,coverage,mutants --out $(CI)/fri_engine -j $(NUM_CORES)
 
 ci-early-lane: $(LANE)/place_gp.odb
 	signoff run signoff/fri_lane.toml --early $(LANE)/place_gp.odb --out $(CI)/fri_lane_early -j $(NUM_CORES)
