@@ -115,11 +115,15 @@ ENGINE_LEFS := $(LANE_LEFS) $(abspath $(LANE_VIEWS))/fri_lane.lef
 $(ENGINE)/route.png: $(ENGINE)/final.odb flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py $(ENGINE_RESULTS)/6_final.def $@ --lef $(ENGINE_LEFS) --width 1200
 
+# congestion map of the spine, from the global route's guides
+$(ENGINE)/congestion.png: $(ENGINE)/route.odb flow/fri_engine/congestion_map.py
+	openroad -python -exit -no_splash flow/fri_engine/congestion_map.py $(ENGINE)/route.odb $(ENGINE_RESULTS)/route.guide $@
+
 engine-cts: $(ENGINE)/cts.odb
 engine-route: $(ENGINE)/route.odb
 engine-eco: $(ENGINE)/eco.odb
 engine-final: $(ENGINE)/final.odb
-engine-route-image: $(ENGINE)/route.png
+engine-route-image: $(ENGINE)/route.png $(ENGINE)/congestion.png
 
 # feed points at the bumps, from the final layout's M9 straps
 signoff/fri_engine.power.toml: $(ENGINE)/final.odb flow/fri_engine/bumps.py
