@@ -23,10 +23,14 @@ fri_engine placement           global route    +5.0 *est.*     0             +10
 fri_lane pass-4 (ECO reroute)  ECO route       -1.0 *est.*     --            +7.9 *est.*    0         crashed    --
 fri_lane pass-4 (ECO swap)     sign-off        +2.8            0             +6.9           0         11,546     3,907
 fri_lane pass-5                sign-off        +9.3            0             +6.8           0         0          3,904
+fri_engine trial (old RTL)     clock tree      -127 *est.*     -392          +8.6 *est.*    --        --         --
+fri_engine pass-1              clock tree      -58 *est.*      -3,503        +9.6 *est.*    --        --         --
+fri_engine pass-2              global route    -321 *est.*     -13,386       -12.7 *est.*   0         --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
 first pass: clock tree to sign-off* and *fri_lane pass 5: drop, hold and clock
 slew closed*, the top's in *fri_engine placement with
-the routed lane's views*, and the cell counts in *First synthesis and the
+the routed lane's views* and *fri_engine pass 2: clock tree with the lanes,
+global route*, and the cell counts in *First synthesis and the
 lane count*.
