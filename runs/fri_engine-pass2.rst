@@ -78,5 +78,12 @@ mode. Hold repair after global routing added 1,367 buffers in 1,160 passes
 with the worst endpoint (a scan input at -12.7 ps) unchanged, and was stopped.
 Hold is now repaired on extracted parasitics by the ECO stage only.
 
+.. image:: img/fri_engine_congestion.png
+
+The spine's congestion from the global route's guides, in tiles of 2 um
+across the die's width (white empty, yellow half, red full of the M2 to M7
+tracks, no tile over). The logic gathers along the south lanes' edge, where
+the column pins are, and one tile there reads 99%.
+
 Not yet run at the time of this record: detailed routing, the ECO stage, the
 GDS and the sign-off run of the top, and the flat timing across the hierarchy.
