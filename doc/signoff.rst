@@ -19,21 +19,34 @@ also on a missing file, a report line it cannot parse, or a tool that fails.
 Own checks
 ----------
 
-==========================  ==========================================  ==========================
-Target                      What is judged                              Limit
-==========================  ==========================================  ==========================
-``check-flat-timing``       setup and hold of the flat design, the      no negative slack, core
-                            exchange hop both ways, core skew over      skew 100 ps
-                            every clk_core register of the top and
-                            the lanes, at SS and FF in func and shift
-``check-figures``           lane utilization, channels between lanes,   70%, 12 um, 35%, 2.5% per
-                            SLVT share of each level, the sum of both   rail
-                            levels' IR drop
-``lane-scan``               a pattern flushed through every scan chain  every bit back at
-                            of the lane's final netlist in shift mode   ``scan_out``
-``test-checks``,            each check run on a doctored input          each must fail
-``lane-scan-broken``
-==========================  ==========================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Target
+     - What is judged
+     - Limit
+   * - ``check-flat-timing``
+     - setup and hold of the flat design, the exchange hop both ways, and core
+       skew over every clk_core register of the top and the lanes, at SS and
+       FF in func and shift
+     - no negative slack, core skew 100 ps
+   * - ``check-figures``
+     - lane utilization, channels between lanes, SLVT share of each level, and
+       the sum of both levels' IR drop on each rail
+     - 70%, 12 um, 35%, 2.5%
+   * - ``lane-scan``, ``engine-scan``
+     - a pattern flushed through every scan chain of a final netlist in shift
+       mode, the lanes' chains included at the top
+     - every bit back at ``scan_out``
+   * - ``lane-netsim``, ``engine-netsim``
+     - a four-state simulation of a final netlist from unknown flip-flops,
+       with the resets at their minimum lengths
+     - no control output unknown after reset
+   * - ``test-checks``, ``lane-scan-broken``, ``engine-scan-broken``,
+       ``lane-netsim-broken``, ``engine-netsim-broken``
+     - each check run on a doctored input
+     - each must fail
 
 Flat timing
 ~~~~~~~~~~~

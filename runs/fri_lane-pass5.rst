@@ -83,5 +83,12 @@ Wire length                222,493 um        223,623 um
 Router and deck markers    0                 0
 =========================  ================  ================
 
+The project's own checks on the final netlist::
+
+    make lane-scan            SCAN PASS (4 chains), 72 s
+    make lane-scan-broken     SCAN FAIL chain 1 on the cut copy, as it must
+    make lane-netsim          NETSIM PASS fri_lane, 7 s
+    make lane-netsim-broken   NETSIM FAIL fri_lane: 512 unknown or unexpected control values, as it must
+
 Unchecked: the flat timing of the lanes inside the top, which needs the top's
 final netlist.
