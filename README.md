@@ -61,16 +61,24 @@ Figures through the macros rest on their typical-only view and are estimates.
 
 ## Open items
 
-The pending rows are in signoff/pending, each with its figure and cause.
+The pending rows are in signoff/pending, each with its figure and cause. The
+list is empty: the lane's run passes, and the top has had no sign-off run yet.
 
-- The top's detailed route, ECO, GDS and sign-off run, the flat timing
-  across the hierarchy and the core skew, the four-state simulation and the
-  scan flush of the top's final netlist have not been recorded yet.
+- The top's detailed route was under way when these figures were taken. Its
+  ECO stage, GDS, sign-off run, flat timing across the hierarchy (with the core
+  skew over the lanes' registers), four-state simulation and scan flush of the
+  final netlist have not been run. The flat timing, the scan flush and the
+  four-state simulation were run on the placed top only, while they were
+  written.
 - Lane scan ports keep 50% of the cycle inside the lane, and the top's scan
   ports give 50% outside the block by the specification, so the top's wire
   from a scan port to a lane's scan pin has nothing left in func mode. After
   global routing the top missed setup by up to 321 ps there. The lane's scan
-  budget has to shrink to that of its other ports in the next lane pass.
+  budget has to come down to that of its other ports in the next lane pass,
+  which rebuilds the lane and then the top.
+- The top's hold repair puts in about 6,700 buffers at FF, mostly on scan hops
+  between branches of the clock tree, since the chains are stitched at global
+  placement without regard to the tree.
 - Crossbar lane 0's partner_valid mutant survives: tx_valid and
   partner_valid reach rx_valid only in cycles whose rx_kind no decode in the
   lane reads, so no port shows the difference.
