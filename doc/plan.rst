@@ -541,7 +541,7 @@ views give as the mean arrival at its registers. The top's registers are
 brought to the same arrival in two steps. First every clock gate, then every
 leaf of the tree gets delay buffers ahead of it until its registers reach the
 90th percentile of the leaves' mean arrivals, which takes the tree builder's
-spread of about 90 ps down to about 40 ps. Then the whole clk_core tree, or the
+spread of about 100 ps down to about 50 ps. Then the whole clk_core tree, or the
 lanes' feed if it is the later one, is delayed until the top's registers and
 the lanes' registers have the same mean arrival at SS. The clk_axi tree is
 delayed to the clk_core registers in the same way, since the AXI side and the
