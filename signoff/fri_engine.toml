@@ -1,8 +1,13 @@
-include = "signoff/fri_engine.limits.toml"
+include = ["signoff/fri_engine.limits.toml", "signoff/fri_engine.power.toml"]
 design = "design.json"
 
 [vars]
 lane = "build/fri_lane"
+
+[files]
+synth = "build/fri_engine/synth.v"
+odb = "build/fri_engine/final.odb"
+gds = "build/fri_engine/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -22,6 +27,26 @@ sdc = ["constraints/fri_engine/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fri_engine/shift.sdc"]
+
+# clk_axi is generated from clk_core, so the AXI side and the core share a
+# domain. The challenge buffer is the only crossing between clk_fabric and
+# clk_core.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chal.read_gray", "u_chal.write_gray"]
+reason = "the challenge buffer's Gray-coded pointers, which change by one bit a push or a pop"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_chal.core_hold_flag", "u_fabric_reset.stage[1]"]
+modes = ["func"]
+reason = "each side of the challenge buffer holds the other in reset through a two-stage synchronizer while its own reset is asserted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chal.g_entry[*].stored"]
+to = ["u_chal.read_data"]
+reason = "challenge entries, read only once the synchronized write pointer shows them written"
 
 [power]
 workload = "test=workload"
