@@ -25,7 +25,7 @@ ENGINE_INPUTS := flow/fri_engine/config.mk constraints/fri_engine/func.sdc $(KIT
 ENGINE_RTL = $(addprefix rtl/,reset_pipe.sv sync_2ff.sv clk_gate.sv exchange_xbar.sv ingress.sv egress.sv \
 	round_seq.sv chal_fifo.sv axil_regs.sv hash_pipe.sv fri_engine.sv)
 
-.PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-route engine-eco \
+.PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-grt engine-route engine-eco \
 	engine-final engine-route-image engine-signoff engine-netsim engine-netsim-broken engine-scan engine-scan-broken \
 	check-floorplan-lane check-floorplan-engine check-floorplan-doctored
 
@@ -83,12 +83,23 @@ $(ENGINE)/cts.odb: $(ENGINE)/cts.hash
 	$(ENGINE_ORFS) do-4_1_cts do-4_cts
 	cp $(ENGINE_RESULTS)/4_cts.odb $@
 
-# routing to M7, with fill
-$(ENGINE)/route.hash: FORCE $(ENGINE)/cts.odb
+# global routing to M7, saved apart so that detailed routing can restart from it
+$(ENGINE)/grt.hash: FORCE $(ENGINE)/cts.odb
 	@$(HASH) $@ $(ENGINE)/cts.odb flow/fri_engine/pre_global_route.tcl $(ENGINE_INPUTS)
 
+$(ENGINE)/grt.odb: $(ENGINE)/grt.hash
+	$(ENGINE_ORFS) do-5_1_grt
+	cp $(ENGINE_RESULTS)/5_1_grt.odb $@
+	cp $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE)/grt.sdc
+
+# detailed routing and fill
+$(ENGINE)/route.hash: FORCE $(ENGINE)/grt.odb
+	@$(HASH) $@ $(ENGINE)/grt.odb $(ENGINE_INPUTS)
+
 $(ENGINE)/route.odb: $(ENGINE)/route.hash
-	$(ENGINE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	cp $(ENGINE)/grt.odb $(ENGINE_RESULTS)/5_1_grt.odb
+	cp $(ENGINE)/grt.sdc $(ENGINE_RESULTS)/5_1_grt.sdc
+	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	cp $(ENGINE_RESULTS)/5_3_fillcell.odb $@
 
 # The ECO writes 5_route.odb, from which the final stage starts.
@@ -116,10 +127,11 @@ $(ENGINE)/route.png: $(ENGINE)/final.odb flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py $(ENGINE_RESULTS)/6_final.def $@ --lef $(ENGINE_LEFS) --width 1200
 
 # congestion map of the spine, from the global route's guides
-$(ENGINE)/congestion.png: $(ENGINE)/route.odb flow/fri_engine/congestion_map.py
-	openroad -python -exit -no_splash flow/fri_engine/congestion_map.py $(ENGINE)/route.odb $(ENGINE_RESULTS)/route.guide $@
+$(ENGINE)/congestion.png: $(ENGINE)/grt.odb flow/fri_engine/congestion_map.py
+	openroad -python -exit -no_splash flow/fri_engine/congestion_map.py $(ENGINE)/grt.odb $(ENGINE_RESULTS)/route.guide $@
 
 engine-cts: $(ENGINE)/cts.odb
+engine-grt: $(ENGINE)/grt.odb
 engine-route: $(ENGINE)/route.odb
 engine-eco: $(ENGINE)/eco.odb
 engine-final: $(ENGINE)/final.odb

@@ -85,39 +85,67 @@ foreach port [get_ports s_axi_*] {
 }
 set groups {}
 
-# clk_core at the exact middle, between the other clocks, the resets and scan_en
-lappend groups $centre {clk_axi rst_core_n rst_axi_n clk_core clk_fabric rst_fabric_n scan_en}
+# From the north edge to the spine, a wire over a north lane runs 128 um on M7
+# with nowhere to put a buffer. After global routing, the scan ports of the
+# lanes' chains, placed over their columns, missed setup by up to 321 ps in
+# func mode. Ports whose paths run to the spine therefore leave through the
+# mouths of the vertical channels, where repair can buffer them: the west and
+# east gaps beside the outer lanes and the three channels between the columns.
+set pitch 0.64
+set mouth_west [expr {[lindex $column_x 0] / 2}]
+set mouth_east [expr {[lindex $column_x 3] + $lane_width + ($width - [lindex $column_x 3] - $lane_width) / 2}]
+set mouths [list $mouth_west]
+foreach column {1 2 3} {
+  lappend mouths [expr {[lindex $column_x $column] - $channel / 2}]
+}
+lappend mouths $mouth_east
 
-# The challenge and AXI4-Lite come in over the two middle columns, next to the
-# challenge buffer and the register file at the spine's centre.
+# The centre channel takes clk_core at its exact middle, with the other
+# clocks, the resets, scan_en and the challenge handshake, whose valid fans out
+# into the challenge buffer's write pointer at the spine's centre (over lane 1
+# it missed by 90 ps). The fabric flops gather at the two hash stages and the
+# challenge buffer, and the register file sits at the centre, so chains 40 to
+# 42 leave here too. Nine pins stand on each side of clk_core.
+set centre_names {scan_in[40] scan_out[40] scan_in[42] scan_out[42] scan_in[35] scan_out[35]
+  chal_valid rst_core_n rst_axi_n clk_core clk_axi clk_fabric rst_fabric_n scan_en chal_ready
+  scan_in[36] scan_out[36] scan_in[41] scan_out[41]}
+if {[lsearch -exact $centre_names clk_core] != ([llength $centre_names] - 1) / 2} {
+  error "clk_core is not the middle pin of the centre channel"
+}
+lappend groups $centre $centre_names
+
+# The challenge data and AXI4-Lite come in over the two middle columns, next to
+# the challenge buffer and the register file at the spine's centre.
 set column1 [lindex $column_x 1]
 set column2 [lindex $column_x 2]
-lappend groups [expr {$column1 + 0.6 * $lane_width}] [concat chal_valid chal_ready [bits chal_data 0 127]]
+lappend groups [expr {$column1 + 0.6 * $lane_width}] [bits chal_data 0 127]
 lappend groups [expr {$column2 + 0.4 * $lane_width}] $axi
 
-# Each lane's four chains come out over its own column.
-foreach column {0 1 2 3} offset {0.5 0.15 0.85 0.5} {
-  set names {}
+# Each column's two lanes have their scan pins at the middle of the edge that
+# faces the spine; their eight chains leave through the west gap, the first
+# channel, the third channel and the east gap in turn. The stitcher cuts each
+# clock domain into strips of equal flop count, west to east, and both ends of
+# a chain lie in its strip; the top's clk_core flops are spread along the
+# spine, so chains 32 to 39 take eighths of the width, each at the mouth
+# nearest its strip (35 and 36 at the centre, above).
+set at_mouth [dict create 0 {} 1 {} 3 {} 4 {}]
+foreach column {0 1 2 3} mouth {0 1 3 4} {
   foreach lane [list $column [expr {$column + 4}]] {
-    lappend names {*}[bits scan_in [expr {4 * $lane}] [expr {4 * $lane + 3}]]
-    lappend names {*}[bits scan_out [expr {4 * $lane}] [expr {4 * $lane + 3}]]
+    dict lappend at_mouth $mouth {*}[bits scan_in [expr {4 * $lane}] [expr {4 * $lane + 3}]]
+    dict lappend at_mouth $mouth {*}[bits scan_out [expr {4 * $lane}] [expr {4 * $lane + 3}]]
   }
-  lappend groups [expr {[lindex $column_x $column] + $offset * $lane_width}] $names
+}
+foreach chain {32 33 34 37 38 39} mouth {0 1 1 3 3 4} {
+  dict lappend at_mouth $mouth "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+dict for {mouth names} $at_mouth {
+  set want [lindex $mouths $mouth]
+  # the outer gaps are narrower than the pins: keep them on the edge
+  set half [expr {[llength $names] * $pitch / 2 + 2 * $pitch}]
+  set want [expr {min(max($want, $half), $width - $half)}]
+  lappend groups $want $names
 }
 
-# The stitcher cuts each clock domain into strips of equal flop count, west to
-# east, and both ends of a chain lie in its strip. The top's clk_core flops are
-# spread along the spine, so chains 32 to 39 take eighths of the width. The
-# fabric flops gather at the two hash stages and the challenge buffer, and the
-# register file sits at the centre.
-for {set chain 32} {$chain < 40} {incr chain} {
-  lappend groups [expr {($chain - 32 + 0.5) * $width / 8}] [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-}
-lappend groups [expr {0.42 * $width}] {scan_in[40] scan_out[40]}
-lappend groups [expr {0.58 * $width}] {scan_in[41] scan_out[41]}
-lappend groups [expr {$centre + 20}] {scan_in[42] scan_out[42]}
-
-set pitch 0.64
 set east 0
 foreach {want names} [lsort -stride 2 -index 0 -real $groups] {
   set span [expr {[llength $names] * $pitch}]

@@ -17,3 +17,11 @@ rename ::repair_timing_helper ::repair_timing_helper_both
 proc ::repair_timing_helper {args} {
     ::repair_timing_helper_both -setup {*}$args
 }
+
+# In pass 2, M2 took a third of the wire (480 of 1,467 mm) and most of the
+# detailed router's markers (5,299 end-of-line keep-outs and 2,107 shorts of
+# 22,777 after its first pass, which took 39 minutes), while M2 to M7 were
+# 16.8% used. Less of M2 and M3 for the global router moves the long wires of
+# the spine up to M4 and M6; the platform's 0.25 stays on M4 to M7.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
