@@ -53,6 +53,40 @@ proc place_along {edge names low high layers} {
   }
 }
 
+# From either edge to the spine, a wire over a lane runs 128 um on M7 with
+# nowhere to put a buffer. After global routing in pass 2, the scan ports of
+# the lanes' chains, placed over their columns, missed setup by up to 321 ps in
+# func mode, and the challenge data over lane 1 by 141 ps. Ports whose paths
+# run to the spine therefore leave through the mouths of the vertical
+# channels, where repair can buffer them: the west and east gaps beside the
+# outer lanes and the three channels between the columns.
+set pitch 0.64
+set mouth_west [expr {[lindex $column_x 0] / 2}]
+set mouth_east [expr {[lindex $column_x 3] + $lane_width + ($width - [lindex $column_x 3] - $lane_width) / 2}]
+set mouths [list $mouth_west]
+foreach column {1 2 3} {
+  lappend mouths [expr {[lindex $column_x $column] - $channel / 2}]
+}
+lappend mouths $mouth_east
+
+# Each lane has its scan pins at the middle of the edge that faces the spine.
+# A column's chains leave through the west gap, the first channel, the third
+# channel and the east gap in turn, the north lanes' on the north edge and the
+# south lanes' on the south edge, which keeps the centre channel for the
+# clocks and the handshakes.
+proc lane_chains {lane} {
+  return [concat [bits scan_in [expr {4 * $lane}] [expr {4 * $lane + 3}]] \
+    [bits scan_out [expr {4 * $lane}] [expr {4 * $lane + 3}]]]
+}
+set column_mouth {0 1 3 4}
+
+# Pins of a mouth, centred on it, and kept on the edge in the outer gaps,
+# which are narrower than the pins
+proc mouth_centre {want count pitch width} {
+  set half [expr {$count * $pitch / 2 + 2 * $pitch}]
+  return [expr {min(max($want, $half), $width - $half)}]
+}
+
 # south edge
 
 # Ingress and egress data of slot s lie under lane column s and run north on M7
@@ -74,31 +108,24 @@ set names [concat in_valid in_ready out_valid out_ready sts_busy sts_round_start
   [bits sts_round 0 3] [bits sts_read 0 7] [bits sts_write 0 7]]
 place_along bottom $names [expr {$centre - $channel / 2}] [expr {$centre + $channel / 2}] M7
 
+# the south lanes' chains
+foreach column {0 1 2 3} mouth $column_mouth {
+  set names [lane_chains [expr {$column + 4}]]
+  set want [mouth_centre [lindex $mouths $mouth] [llength $names] $pitch $width]
+  set span [expr {[llength $names] * $pitch}]
+  place_along bottom $names [expr {$want - $span / 2}] [expr {$want + $span / 2}] M7
+}
+
 # north edge
 
 # Each group wants to stand centred over the logic it serves. Groups are laid
-# west to east in that order at ten M7 tracks a pin, and one that would overlap
+# west to east in that order, each at its own pitch, and one that would overlap
 # its western neighbour moves east.
 set axi irq
 foreach port [get_ports s_axi_*] {
   lappend axi [get_full_name $port]
 }
 set groups {}
-
-# From the north edge to the spine, a wire over a north lane runs 128 um on M7
-# with nowhere to put a buffer. After global routing, the scan ports of the
-# lanes' chains, placed over their columns, missed setup by up to 321 ps in
-# func mode. Ports whose paths run to the spine therefore leave through the
-# mouths of the vertical channels, where repair can buffer them: the west and
-# east gaps beside the outer lanes and the three channels between the columns.
-set pitch 0.64
-set mouth_west [expr {[lindex $column_x 0] / 2}]
-set mouth_east [expr {[lindex $column_x 3] + $lane_width + ($width - [lindex $column_x 3] - $lane_width) / 2}]
-set mouths [list $mouth_west]
-foreach column {1 2 3} {
-  lappend mouths [expr {[lindex $column_x $column] - $channel / 2}]
-}
-lappend mouths $mouth_east
 
 # The centre channel takes clk_core at its exact middle, with the other
 # clocks, the resets, scan_en and the challenge handshake, whose valid fans out
@@ -112,49 +139,46 @@ set centre_names {scan_in[40] scan_out[40] scan_in[42] scan_out[42] scan_in[35] 
 if {[lsearch -exact $centre_names clk_core] != ([llength $centre_names] - 1) / 2} {
   error "clk_core is not the middle pin of the centre channel"
 }
-lappend groups $centre $centre_names
+lappend groups $centre $centre_names $pitch M7
 
-# The challenge data and AXI4-Lite come in over the two middle columns, next to
-# the challenge buffer and the register file at the spine's centre.
-set column1 [lindex $column_x 1]
-set column2 [lindex $column_x 2]
-lappend groups [expr {$column1 + 0.6 * $lane_width}] [bits chal_data 0 127]
-lappend groups [expr {$column2 + 0.4 * $lane_width}] $axi
+# The challenge data flank the centre channel, half on each side, and the
+# AXI4-Lite ports follow east of them; the challenge buffer and the register
+# file sit at the spine's centre. These pins alternate between M5 and M7 at
+# half the pitch, which keeps them within 22 um (challenge) and 57 um (AXI) of
+# the channel.
+set dense [expr {$pitch / 2}]
+set centre_half [expr {[llength $centre_names] * $pitch / 2}]
+set chal_span [expr {64 * $dense}]
+set axi_span [expr {[llength $axi] * $dense}]
+lappend groups [expr {$centre - $centre_half - $pitch - $chal_span / 2}] [bits chal_data 0 63] $dense {M5 M7}
+lappend groups [expr {$centre + $centre_half + $pitch + $chal_span / 2}] [bits chal_data 64 127] $dense {M5 M7}
+lappend groups [expr {$centre + $centre_half + 2 * $pitch + $chal_span + $axi_span / 2}] $axi $dense {M5 M7}
 
-# Each column's two lanes have their scan pins at the middle of the edge that
-# faces the spine; their eight chains leave through the west gap, the first
-# channel, the third channel and the east gap in turn. The stitcher cuts each
-# clock domain into strips of equal flop count, west to east, and both ends of
-# a chain lie in its strip; the top's clk_core flops are spread along the
-# spine, so chains 32 to 39 take eighths of the width, each at the mouth
-# nearest its strip (35 and 36 at the centre, above).
+# The north lanes' chains. The stitcher cuts each clock domain into strips of
+# equal flop count, west to east, and both ends of a chain lie in its strip;
+# the top's clk_core flops are spread along the spine, so chains 32 to 39 take
+# eighths of the width, each at the mouth nearest its strip (35 and 36 at the
+# centre, above).
 set at_mouth [dict create 0 {} 1 {} 3 {} 4 {}]
-foreach column {0 1 2 3} mouth {0 1 3 4} {
-  foreach lane [list $column [expr {$column + 4}]] {
-    dict lappend at_mouth $mouth {*}[bits scan_in [expr {4 * $lane}] [expr {4 * $lane + 3}]]
-    dict lappend at_mouth $mouth {*}[bits scan_out [expr {4 * $lane}] [expr {4 * $lane + 3}]]
-  }
+foreach column {0 1 2 3} mouth $column_mouth {
+  dict lappend at_mouth $mouth {*}[lane_chains $column]
 }
 foreach chain {32 33 34 37 38 39} mouth {0 1 1 3 3 4} {
   dict lappend at_mouth $mouth "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 dict for {mouth names} $at_mouth {
-  set want [lindex $mouths $mouth]
-  # the outer gaps are narrower than the pins: keep them on the edge
-  set half [expr {[llength $names] * $pitch / 2 + 2 * $pitch}]
-  set want [expr {min(max($want, $half), $width - $half)}]
-  lappend groups $want $names
+  lappend groups [mouth_centre [lindex $mouths $mouth] [llength $names] $pitch $width] $names $pitch M7
 }
 
 set east 0
-foreach {want names} [lsort -stride 2 -index 0 -real $groups] {
-  set span [expr {[llength $names] * $pitch}]
+foreach {want names step layers} [lsort -stride 4 -index 0 -real $groups] {
+  set span [expr {[llength $names] * $step}]
   set low [expr {max($want - $span / 2, $east + $pitch)}]
   set east [expr {$low + $span}]
   if {$east > $width - $pitch} {
     error "north pins run past the east end of the edge"
   }
-  place_along top $names $low $east M7
+  place_along top $names $low $east $layers
 }
 
 # west and east edges
