@@ -103,10 +103,13 @@ $(ENGINE)/route.odb: $(ENGINE)/route.hash
 	cp $(ENGINE_RESULTS)/5_3_fillcell.odb $@
 
 # The ECO writes 5_route.odb, from which the final stage starts.
+# The func SDC is read again on extracted parasitics first (eco_sdc.tcl).
 $(ENGINE)/eco.hash: FORCE $(ENGINE)/route.odb
-	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl flow/common/eco_swaps.tcl $(ENGINE_INPUTS)
+	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl flow/common/eco_swaps.tcl flow/fri_engine/eco_sdc.tcl \
+		$(ENGINE_INPUTS)
 
 $(ENGINE)/eco.odb: $(ENGINE)/eco.hash
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fri_engine/eco_sdc.tcl RUN_LOG_NAME_STEM=5_4_eco_sdc
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps
 	cp $(ENGINE_RESULTS)/5_route.odb $@
