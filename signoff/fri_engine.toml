@@ -1,5 +1,7 @@
 include = ["signoff/fri_engine.limits.toml", "signoff/fri_engine.power.toml"]
 design = "design.json"
+# The top with its eight lanes is large: every tool of the run gets four times its time-out.
+patience = 4
 
 [vars]
 lane = "build/fri_lane"
