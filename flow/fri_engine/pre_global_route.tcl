@@ -25,3 +25,17 @@ proc ::repair_timing_helper {args} {
 # the spine up to M4 and M6; the platform's 0.25 stays on M4 to M7.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
+
+# Port nets are kept as they are. In pass 3, repair_design after global
+# routing put buffers on in_data nets where the wire crosses a south lane;
+# legalization moved them off the lane, up to 76 um along the spine's edge,
+# and the detour cost the worst input 550 ps (-210 ps of slack).
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+utl::info FLW 937 "$kept port nets kept out of repair"
