@@ -144,8 +144,19 @@ lane-final: $(LANE)/final.odb
 lane-route-image: $(LANE)/route.png
 lane-views: $(LANE_VIEWS)/fri_lane.lef
 
-lane-signoff: $(LANE)/final.odb
+# The run is redone when the layout, the configuration, the pending list or the
+# constraints change, and its stamp is written only when it ends in PASS or OPEN.
+LANE_SIGNOFF_INPUTS := signoff/fri_lane.toml signoff/fri_lane.limits.toml signoff/pending constraints/fri_lane \
+	designs/fri_lane.json tb/models $(LANE_RTL)
+
+$(LANE)/signoff.hash: FORCE $(LANE)/final.odb
+	@$(HASH) $@ $(LANE)/final.odb $(LANE)/final.gds $(LANE)/synth.v $(LANE_SIGNOFF_INPUTS)
+
+$(LANE)/signoff.done: $(LANE)/signoff.hash
 	signoff run signoff/fri_lane.toml --out $(LANE)/signoff -j $(SIGNOFF_CORES) --record
+	cp $< $@
+
+lane-signoff: $(LANE)/signoff.done
 
 # scan shift through every chain of the final netlist
 lane-scan: $(LANE)/final.odb
@@ -237,12 +248,10 @@ CHECKS := build/checks
 
 signoff:
 	$(MAKE) lane-final lane-views engine-final
-	$(MAKE) signoff-runs
-	$(MAKE) -k own-checks
+	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-runs:
-	$(MAKE) lane-signoff
-	$(MAKE) engine-signoff
+	$(MAKE) -k lane-signoff engine-signoff
 
 own-checks: lane-scan lane-scan-broken engine-scan engine-scan-broken lane-netsim lane-netsim-broken \
 	engine-netsim engine-netsim-broken check-flat-timing check-figures test-checks

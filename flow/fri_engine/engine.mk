@@ -167,8 +167,20 @@ engine-scan-broken: $(ENGINE)/final.odb $(LANE)/final.odb
 	if $(ENGINE_SCAN) tests/scan/run.sh $(ENGINE)/scan_broken/final.v $(ENGINE)/scan_chains.txt $(ENGINE)/scan_broken; then \
 		echo "scan: the simulation passed a top netlist with a cut chain"; exit 1; fi
 
-engine-signoff: $(ENGINE)/final.odb signoff/fri_engine.power.toml
+# redone when the layout, the lanes' layout, the configuration, the pending list
+# or the constraints change; the stamp is written only on PASS or OPEN
+ENGINE_SIGNOFF_INPUTS = signoff/fri_engine.toml signoff/fri_engine.limits.toml signoff/fri_engine.power.toml \
+	signoff/pending constraints/fri_engine design.json tb $(ENGINE_RTL_ALL)
+
+$(ENGINE)/signoff.hash: FORCE $(ENGINE)/final.odb signoff/fri_engine.power.toml
+	@$(HASH) $@ $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE)/synth.v $(LANE)/final.gds $(LANE_VIEW_FILES) \
+		$(ENGINE_SIGNOFF_INPUTS)
+
+$(ENGINE)/signoff.done: $(ENGINE)/signoff.hash
 	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(SIGNOFF_CORES) --record
+	cp $< $@
+
+engine-signoff: $(ENGINE)/signoff.done
 
 engine-outline: $(ENGINE)/floorplan/floorplan.mk
 engine-synth: $(ENGINE)/synth.v
