@@ -5,6 +5,7 @@ set_wire_rc -clock -layer M5
 source /opt/signoff/sdc.tcl
 source [file join $::env(ENGINE_ROOT) flow fri_engine clock_buffers.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine clock_reach.tcl]
+source [file join $::env(ENGINE_ROOT) flow fri_engine clock_late.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine clock_balance.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine clock_feeds.tcl]
 

@@ -76,7 +76,7 @@ $(ENGINE)/place.odb: $(ENGINE)/place.hash
 
 # clock tree with the lanes' feeds, and repair against the built tree
 $(ENGINE)/cts.hash: FORCE $(ENGINE)/place.odb
-	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl clock_buffers.tcl clock_reach.tcl clock_balance.tcl clock_feeds.tcl) \
+	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl clock_buffers.tcl clock_reach.tcl clock_late.tcl clock_balance.tcl clock_feeds.tcl) \
 		$(LANE_VIEWS)/fri_lane_slow.latency $(ENGINE_INPUTS)
 
 $(ENGINE)/cts.odb: $(ENGINE)/cts.hash
