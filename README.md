@@ -14,10 +14,12 @@ macros in the north row, buffer B in the south row facing the spine, the
 multiplier in the band between them.*
 
 **Status.** fri_lane is signed off: `signoff run signoff/fri_lane.toml` ends in
-SIGNOFF PASS on the pass-5 layout. The top, fri_engine, has been through its
-clock tree and global route with the signed-off lane's views (run fri_engine
-pass-2), and its detailed route, GDS and sign-off run follow; until they are
-recorded here, the top is not signed off.
+SIGNOFF PASS. The lane was rebuilt from an empty build folder by `make
+signoff` at commit `2e18fa3` and gave the pass-5 figures again, to the last
+digit in runs/signoff.csv. The top, fri_engine, is in its fourth pass (run
+fri_engine pass-4, scripts of commit `17928bd`): placement, clock tree and
+global route are done, and its detailed route, ECO stage, GDS and sign-off
+run follow. Until they are recorded here, the top is not signed off.
 
 RTL is frozen at commit `2241bee`. The die outline that the lane at 52%
 utilization, the channels and the 2:1 shape give is 726.84 x 363.42 um, with
@@ -26,9 +28,9 @@ lanes of 170.1 x 119.61 um and 9.996 um channels.
 ## Targets and results
 
 Lane figures come from run fri_lane pass-5 (scripts of commit `385a4aa`, RTL
-of commit `2241bee`), top figures from run fri_engine pass-2 (scripts of
-commit `c5782b8`), and the bench, coverage and mutant figures from the CI run
-of commit `08f99c6`.
+of commit `2241bee`; repeated from an empty build at commit `2e18fa3`), top
+figures from run fri_engine pass-4 (scripts of commit `17928bd`), and the
+bench, coverage and mutant figures from the CI run of commit `08f99c6`.
 Figures through the macros rest on their typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
@@ -47,17 +49,25 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Lane power | | 54.7 mW (50.9 mW macros) | fri_lane pass-5 |
 | Lane utilization | starts at 52% | 54.6% final | fri_lane pass-5 |
 | Lane cells | about 26,000 | 22,447 synthesized | fri_lane synthesis |
-| Top cells | about 17,000 | 23,058 synthesized, the eight lanes included | fri_engine pass-2 |
-| Top setup at SS after the tree | slack at least 0 | -13.5 ps *est.* | fri_engine pass-2 |
-| Top hold at FF after the tree | slack at least 0 | +8.5 ps *est.*, 6,660 hold buffers | fri_engine pass-2 |
-| Top setup at SS after global route | slack at least 0 | -321 ps *est.* on lane scan ports, 848 endpoints | fri_engine pass-2 |
-| Top global route | no overflow | 0 | fri_engine pass-2 |
-| Lane clock pins, spread at SS | | 318.3 to 319.9 ps | fri_engine pass-2 |
-| Top registers against lanes' registers, mean at SS | | 557 against 549 ps | fri_engine pass-2 |
-| Die outline, 2:1 | | 726.84 x 363.42 um | fri_engine pass-2 |
+| Top cells | about 17,000 | 23,058 synthesized, the eight lanes included | fri_engine pass-4 |
+| Top setup at SS after placement | slack at least 0 | +5.6 ps *est.* | fri_engine pass-4 |
+| Top setup at SS after the tree | slack at least 0 | -18.4 ps *est.* | fri_engine pass-4 |
+| Top hold at FF after the tree | slack at least 0 | +9.6 ps *est.*, 7,348 hold buffers | fri_engine pass-4 |
+| Top clk_core registers at SS after the tree | within 100 ps with the lanes' | 530.5 to 582.0 ps *est.* (lanes' mean 547.4) | fri_engine pass-4 |
+| Top clk_fabric registers at SS after the tree | | 318.2 to 364.2 ps *est.* | fri_engine pass-4 |
+| Top setup at SS after global route | slack at least 0 | -75.1 ps *est.*, 206 endpoints, on `in_data` ports | fri_engine pass-4 |
+| Top global route | no overflow | 0, 1,523 mm of wire | fri_engine pass-4 |
+| Lane clock pins, spread at SS | | 317.9 to 319.5 ps | fri_engine pass-4 |
+| Die outline, 2:1 | | 726.84 x 363.42 um | fri_engine pass-4 |
 | Channels between lanes | at most 12 um | 9.996 um | fri_engine placement |
 | Top routing, DRC, LVS, IR, flat timing, core skew across the hierarchy | as the specification | not yet measured | |
 | Withdrawn 256x128 shape | absent, fails at link | fails at link | `make test-kit` |
+
+![fri_engine congestion after global route](runs/img/fri_engine_congestion.png)
+
+*The spine's congestion from the global route's guides (run fri_engine
+pass-4), in tiles of 2 um across the die's width: white empty, yellow half,
+red full of the M2 to M7 tracks; the peak is 97%.*
 
 ## Open items
 
@@ -67,23 +77,28 @@ list is empty: the lane's run passes, and the top has had no sign-off run yet.
 - The top's detailed route was under way when these figures were taken. Its
   ECO stage, GDS, sign-off run, flat timing across the hierarchy (with the core
   skew over the lanes' registers), four-state simulation and scan flush of the
-  final netlist have not been run. The flat timing, the scan flush and the
-  four-state simulation were run on the placed top only, while they were
-  written.
-- Lane scan ports keep 50% of the cycle inside the lane, and the top's scan
-  ports give 50% outside the block by the specification, so the top's wire
-  from a scan port to a lane's scan pin has nothing left in func mode. After
-  global routing the top missed setup by up to 321 ps there. The lane's scan
-  budget has to come down to that of its other ports in the next lane pass,
-  which rebuilds the lane and then the top.
-- The top's hold repair puts in about 6,700 buffers at FF, mostly on scan hops
+  final netlist have not been run on a routed top.
+- Column ports. The `in_*` and `out_*` pins lie on the die's south and north
+  edges in front of the lanes, 8.1 um from them, and that strip holds no
+  rows, so no cell can stand between a pin and the lane. The port's
+  driver (BUFx4 by the specification) drives the whole crossing: `in_data[34]`
+  reaches its first buffer 165 um away, 47.5 fF and a 624 ps slew at the
+  buffer's input on global-route parasitics. Its first register is 135 um east
+  of the pin. A strip of rows along those edges for the port buffers is the
+  next floorplan change; it was not made in pass 4.
+- The port budgets count from the register nearest the mean clock arrival,
+  which the clock tree stage picks on its placement estimate. On global-route
+  parasitics that register (an ingress register) arrived at 615.8 ps at SS,
+  later than most, which makes the global-route figure above pessimistic; the
+  ECO stage picks it again on extracted parasitics.
+- The top's hold repair puts in about 7,300 buffers at FF, mostly on scan hops
   between branches of the clock tree, since the chains are stitched at global
   placement without regard to the tree.
 - Crossbar lane 0's partner_valid mutant survives: tx_valid and
   partner_valid reach rx_valid only in cycles whose rx_kind no decode in the
   lane reads, so no port shows the difference.
-- `make signoff` has not been run from a clean checkout end to end; its parts
-  were run one by one.
+- `make signoff` ran from an empty build folder through the lane's sign-off and
+  the top's global route in this pass; the top's later stages are under way.
 
 ## Building and testing
 
