@@ -103,14 +103,15 @@ $(ENGINE)/route.odb: $(ENGINE)/route.hash
 	cp $(ENGINE_RESULTS)/5_3_fillcell.odb $@
 
 # The ECO writes 5_route.odb, from which the final stage starts.
-# The func SDC is read again on extracted parasitics first (eco_sdc.tcl).
+# The func SDC is read again on extracted parasitics first (eco_sdc.tcl), and
+# setup repair runs without buffer removal (eco_top.tcl).
 $(ENGINE)/eco.hash: FORCE $(ENGINE)/route.odb
-	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl flow/common/eco_swaps.tcl flow/fri_engine/eco_sdc.tcl \
+	@$(HASH) $@ $(ENGINE)/route.odb flow/common/eco.tcl flow/common/eco_swaps.tcl flow/fri_engine/eco_sdc.tcl flow/fri_engine/eco_top.tcl \
 		$(ENGINE_INPUTS)
 
 $(ENGINE)/eco.odb: $(ENGINE)/eco.hash
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fri_engine/eco_sdc.tcl RUN_LOG_NAME_STEM=5_4_eco_sdc
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fri_engine/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
