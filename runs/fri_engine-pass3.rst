@@ -118,3 +118,73 @@ Changes in pass 4
   a buffer of its own fed from a nearby pin of the same ungated tree that
   arrives early enough; clk_core's balancing then delays it like any early
   leaf, and clk_fabric's get their delay buffers in the same script.
+
+Pass 4: clock tree and global route
+-----------------------------------
+
+After placement repair the worst endpoint had +5.6 ps *est.*, as in pass 3.
+The tree:
+
+::
+
+    [INFO FLW-0976] clk_core: 7 registers of clknet_leaf_3_clk_core_regs at (451.4 144.6) tapped from net23122 at 431.3 ps, 51.8 um away, estimate 456.3
+    [INFO FLW-0977] clk_core: late registers from 497.1 to 608.4 ps (SS) against 460.2 at the 90th percentile of leaves
+    [INFO FLW-0978] 20 late registers on 12 buffers of their own, 14 idle clock buffers removed
+    [INFO FLW-0979] clk_fabric: 1557 registers from 318.1 to 363.6 ps (SS) before balancing
+    [INFO FLW-0979] clk_core: 6075 registers from 341.5 to 481.7 ps (SS) before balancing
+    [INFO FLW-0991] 26 leaves delayed by 26 buffers, now from 458.3 to 509.1 ps (SS)
+    [INFO FLW-0984] lanes' registers at 547.4 ps (SS): 318.7 at the pins and 228.8 inside
+    [INFO FLW-0985] clk_core registers at 544.7 ps (SS) after 4 delay buffers, against 547.4
+
+On the placement estimate after the tree's repair, the top's clk_core
+registers arrive between 530.5 and 582.0 ps at SS (pass 3b: 541.6 to 679.9),
+and clk_fabric's between 318.2 and 364.2 ps (pass 3b: 314.7 to 454.1). Setup
+read -18.4 ps *est.* and hold +9.6 ps *est.*; hold repair added 7,348
+buffers.
+
+Global route: no overflow, in 25 minutes; usage of M2 to M7 35.6%, 17.3%,
+23.1%, 13.2%, 20.1% and 4.1%; 1,523 mm of wire. Repair for slew inserted 92
+buffers in 80 nets; 505 endpoints missed setup before repair and 206 after it,
+the worst -75.1 ps *est.* from ``in_data[34]`` to ``u_ingress.g_slot[0].slot_data[34]``.
+That path shows the column ports' limit. The pin stands on the south edge at
+(53.7, 0), in front of lane 4, and the strip between the die's edge and the
+lane (8.1 um) holds no rows, so the port's net (kept out of repair) runs 165 um
+to its first buffer at (89.7, 128.8), just past the lane: 47.5 fF, 224 ps at
+the port and a 624 ps slew at the buffer's input. The register stands 135 um
+east of the pin. The budget counted from an ingress register whose clock
+arrived at 615.8 ps on global-route parasitics, later than most.
+
+Pass 4: detailed route
+----------------------
+
+The router converged to no marker in 92 minutes (2 hours for the stage with
+its antenna checks, 19 GB at its peak):
+
+::
+
+    iteration   0       1      2     3    4    5    6
+    markers     18,433  2,598  2,192  169  11   6    0
+
+1,438 mm of wire and 454,475 vias; no antenna violation.
+
+Pass 4: ECO stage
+-----------------
+
+On extracted parasitics, with the port budgets counting again from the register
+nearest the mean (``u_egress.g_entry[2].g_slot[0].stored[107]``), the ECO
+stage found setup at -136.2 ps and hold at -43.1 ps. The worst setup paths
+were the column outputs: ``out_data[324]`` left its output buffer (BUFx2)
+into 101 fF with a 557 ps slew and arrived at the pin 396 ps later. The
+worst hold paths were scan hops into egress registers (-41.2 ps), and in
+clk_fabric the hash stage's clock gates missed setup on their enables from
+``rst_fabric_n`` by up to 74.9 ps: their clock pins see the clock at 176 ps
+while the budget counts from the registers' 336 ps, since clk_fabric's tree
+gets no balancing ahead of its gates.
+
+The first ECO runs stopped in the resizer: a crash in its buffer-removal move,
+then RSZ-0074 in its rebuffering move, then ODB-0359 on resizing a cell that
+the ECO had locked. The top's ECO (``eco_top.tcl``) now repairs setup by
+sizing, threshold swaps, pin swaps and cloning, with the locked cells freed
+for the repair and locked again unless resized. It left setup at -86.1 ps
+(142 endpoints; it had found 340) and hold at +5.0 ps (25 buffers), with
+2,061 nets routed again and 131 cells swapped in place.
