@@ -188,3 +188,12 @@ sizing, threshold swaps, pin swaps and cloning, with the locked cells freed
 for the repair and locked again unless resized. It left setup at -86.1 ps
 (142 endpoints; it had found 340) and hold at +5.0 ps (25 buffers), with
 2,061 nets routed again and 131 cells swapped in place.
+
+Its incremental route then counted 875,342 markers at 30% of its first pass.
+The common ECO script extracts parasitics in the routing session before the
+repair, and extraction drops the router's patches from the database in
+memory, so the router met the whole layout without them. The top's ECO now
+reads the SPEF that ``eco_sdc.tcl`` extracted from the same routed database
+in a session of its own, and extracts in its own session only after the route
+has been written. The same repair then met 200 markers at 10% of the first
+pass.

@@ -1,5 +1,6 @@
 # The top's ECO stage: the common ECO (flow/common/eco.tcl) with setup repair
-# by sizing, threshold swaps, pin swaps and cloning alone
+# by sizing, threshold swaps, pin swaps and cloning alone, on parasitics
+# extracted in another session
 #
 # On the pass-4 routed top (ECO entry on extracted parasitics: setup -136.2 ps,
 # hold -43.1 ps), repair_timing -setup first crashed (signal 11) inside its
@@ -46,4 +47,32 @@ proc ::repair_timing {args} {
     }
     utl::info FLW 938 "$resized formerly locked cells resized, left free for legalization"
 }
+
+# The common script extracts parasitics in its own session before the repair,
+# and extraction drops the router's patches from the database in memory. The
+# routed top's incremental detailed route then started from a database without
+# them and counted 875,342 markers at 30% of its first pass, where the full
+# route had ended with none. Here the first extraction is not run: its SPEF is
+# the one that eco_sdc.tcl extracted in a session of its own from the same
+# routed database. The extraction after the ECO's route, which comes after the
+# database is written, runs as before.
+set ::eco_top_extractions 0
+rename ::extract_parasitics ::eco_top_extract_parasitics
+proc ::extract_parasitics {args} {
+    incr ::eco_top_extractions
+    if {$::eco_top_extractions == 1} {
+        utl::info FLW 939 "routed parasitics from 5_4_eco_sdc.spef, extracted in a session of its own"
+        return
+    }
+    ::eco_top_extract_parasitics {*}$args
+}
+rename ::write_spef ::eco_top_write_spef
+proc ::write_spef {args} {
+    if {$::eco_top_extractions == 1} {
+        file copy -force $::env(RESULTS_DIR)/5_4_eco_sdc.spef [lindex $args end]
+        return
+    }
+    ::eco_top_write_spef {*}$args
+}
+
 source [file join $::env(ENGINE_ROOT) flow common eco.tcl]
