@@ -1,5 +1,5 @@
 fri_engine passes 3 and 4: ports through the channel mouths, routing to GDS
-=========================================================================
+===========================================================================
 
 This record covers the top from the floorplan to the final GDS on the
 signed-off lane (fri_lane pass 5). Every stage used 8 threads. Slack is in

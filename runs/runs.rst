@@ -26,11 +26,17 @@ fri_lane pass-5                sign-off        +9.3            0             +6.
 fri_engine trial (old RTL)     clock tree      -127 *est.*     -392          +8.6 *est.*    --        --         --
 fri_engine pass-1              clock tree      -58 *est.*      -3,503        +9.6 *est.*    --        --         --
 fri_engine pass-2              global route    -321 *est.*     -13,386       -12.7 *est.*   0         --         --
+fri_engine pass-3              detailed route  -213.0 *est.*   --            -36.7 *est.*   0         2,716 it1  --
+fri_engine pass-3b (reach)     detailed route  -209.8 *est.*   --            --             0         stopped    --
+fri_engine pass-4a (GRT)       detailed route  -45.9 *est.*    --            --             0         stopped    --
+fri_engine pass-4 route        detailed route  -136.2          --            -43.1          0         0 router   --
+fri_engine pass-4 ECO repair   ECO repair      -86.1           --            +5.0           --        --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
 first pass: clock tree to sign-off* and *fri_lane pass 5: drop, hold and clock
 slew closed*, the top's in *fri_engine placement with
 the routed lane's views* and *fri_engine pass 2: clock tree with the lanes,
-global route*, and the cell counts in *First synthesis and the
+global route*, *fri_engine passes 3 and 4: ports through the channel mouths,
+routing to GDS*, and the cell counts in *First synthesis and the
 lane count*.

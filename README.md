@@ -17,9 +17,10 @@ multiplier in the band between them.*
 SIGNOFF PASS. The lane was rebuilt from an empty build folder by `make
 signoff` at commit `2e18fa3` and gave the pass-5 figures again, to the last
 digit in runs/signoff.csv. The top, fri_engine, is in its fourth pass (run
-fri_engine pass-4, scripts of commit `17928bd`): placement, clock tree and
-global route are done, and its detailed route, ECO stage, GDS and sign-off
-run follow. Until they are recorded here, the top is not signed off.
+fri_engine pass-4): placement, clock tree, global route and detailed route
+are done (no router marker), and its ECO stage was routing its repair when
+these figures were taken; its GDS and sign-off run follow. Until they are
+recorded here, the top is not signed off.
 
 RTL is frozen at commit `2241bee`. The die outline that the lane at 52%
 utilization, the channels and the 2:1 shape give is 726.84 x 363.42 um, with
@@ -57,6 +58,10 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top clk_fabric registers at SS after the tree | | 318.2 to 364.2 ps *est.* | fri_engine pass-4 |
 | Top setup at SS after global route | slack at least 0 | -75.1 ps *est.*, 206 endpoints, on `in_data` ports | fri_engine pass-4 |
 | Top global route | no overflow | 0, 1,523 mm of wire | fri_engine pass-4 |
+| Top detailed route | no marker | 0 after 7 iterations, 1,438 mm of wire | fri_engine pass-4 |
+| Top setup at SS, routed, extracted | slack at least 0 | -136.2 ps on `out_data` ports, 340 endpoints | fri_engine pass-4 |
+| Top hold at FF, routed, extracted | slack at least 0 | -43.1 ps on scan hops | fri_engine pass-4 |
+| Top setup and hold after the ECO's repair, before its route | slack at least 0 | -86.1 ps (142 endpoints), +5.0 ps | fri_engine pass-4 |
 | Lane clock pins, spread at SS | | 317.9 to 319.5 ps | fri_engine pass-4 |
 | Die outline, 2:1 | | 726.84 x 363.42 um | fri_engine pass-4 |
 | Channels between lanes | at most 12 um | 9.996 um | fri_engine placement |
@@ -74,17 +79,27 @@ red full of the M2 to M7 tracks; the peak is 97%.*
 The pending rows are in signoff/pending, each with its figure and cause. The
 list is empty: the lane's run passes, and the top has had no sign-off run yet.
 
-- The top's detailed route was under way when these figures were taken. Its
-  ECO stage, GDS, sign-off run, flat timing across the hierarchy (with the core
-  skew over the lanes' registers), four-state simulation and scan flush of the
+- The top's ECO stage was routing its repair when these figures were taken.
+  Its GDS, sign-off run, flat timing across the hierarchy (with the core skew
+  over the lanes' registers), four-state simulation and scan flush of the
   final netlist have not been run on a routed top.
+- Top setup after the ECO's repair: -86.1 ps on extracted parasitics at SS,
+  142 endpoints, mostly column ports (below) and ingress registers behind
+  them.
+- The hash stage's clock gates miss setup on their enables from
+  `rst_fabric_n` by up to 74.9 ps on the routed top: their clock pins see
+  clk_fabric at 176 ps at SS while the port budget counts from the registers'
+  336 ps, since clk_fabric's tree gets no delay ahead of its gates as
+  clk_core's does. The next tree pass gives clk_fabric's gates that delay.
 - Column ports. The `in_*` and `out_*` pins lie on the die's south and north
   edges in front of the lanes, 8.1 um from them, and that strip holds no
   rows, so no cell can stand between a pin and the lane. The port's
   driver (BUFx4 by the specification) drives the whole crossing: `in_data[34]`
   reaches its first buffer 165 um away, 47.5 fF and a 624 ps slew at the
   buffer's input on global-route parasitics. Its first register is 135 um east
-  of the pin. A strip of rows along those edges for the port buffers is the
+  of the pin. Outputs alike: `out_data[324]` leaves its output buffer into
+  101 fF with a 557 ps slew and reaches the pin 396 ps later on extracted
+  parasitics. A strip of rows along those edges for the port buffers is the
   next floorplan change; it was not made in pass 4.
 - The port budgets count from the register nearest the mean clock arrival,
   which the clock tree stage picks on its placement estimate. On global-route
@@ -97,8 +112,19 @@ list is empty: the lane's run passes, and the top has had no sign-off run yet.
 - Crossbar lane 0's partner_valid mutant survives: tx_valid and
   partner_valid reach rx_valid only in cycles whose rx_kind no decode in the
   lane reads, so no port shows the difference.
+- The ECO stage's repair and route on the top needed three workarounds in
+  `flow/fri_engine/eco_top.tcl`: the resizer crashed in its buffer-removal
+  move and stopped in its rebuffering move (RSZ-0074), so the top's setup
+  repair runs by sizing and swaps alone; resizing a cell that the ECO had
+  locked stopped it (ODB-0359), so locked cells are freed for the repair; and
+  the common script's extraction in the routing session drops the router's
+  patches (875,342 markers at 30% of the route's first pass), so the top reads
+  parasitics extracted in a session of their own. The lane's ECO stage uses
+  the common script unchanged; its pass-5 run changed cells only by swaps in
+  place.
 - `make signoff` ran from an empty build folder through the lane's sign-off and
-  the top's global route in this pass; the top's later stages are under way.
+  the top's detailed route in this pass, and again from the ECO stage after
+  each change to it; the top's later stages are under way.
 
 ## Building and testing
 
