@@ -120,8 +120,9 @@ list is empty: the lane's run passes, and the top has had no sign-off run yet.
   the common script's extraction in the routing session drops the router's
   patches (875,342 markers at 30% of the route's first pass), so the top reads
   parasitics extracted in a session of their own. The lane's ECO stage uses
-  the common script unchanged; its pass-5 run changed cells only by swaps in
-  place.
+  the common script unchanged; in this pass's lane build it found setup at
+  +7.0 ps and hold at +6.8 ps and passed the routed database unchanged, so its
+  route path was not exercised.
 - `make signoff` ran from an empty build folder through the lane's sign-off and
   the top's detailed route in this pass, and again from the ECO stage after
   each change to it; the top's later stages are under way.
