@@ -197,3 +197,55 @@ reads the SPEF that ``eco_sdc.tcl`` extracted from the same routed database
 in a session of its own, and extracts in its own session only after the route
 has been written. The same repair then met 200 markers at 10% of the first
 pass.
+
+The ECO's route converged to no marker in seven iterations (10,256 markers
+after the first), and its own extraction after the route read:
+
+::
+
+    [INFO FLW-0933] ECO exit: setup -87.3 ps, hold -2.1 ps
+
+The final stage then merged the lanes' GDS into the top's. Its drop report
+(the flow's own, with the default sources) shows an outlier: a worst node
+below 0 V on VDD, with an average drop of 8.3 mV.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/fri_engine.toml`` on the final layout was started at
+the end of the session and did not end within it. To see the failing items
+sooner, the routed database before the ECO stage (``5_3_fillcell.odb``) went
+through the final stage in a flow variant of its own and through
+``signoff run`` with a copy of the configuration that names those files (the
+pre-ECO run, 6 threads, not recorded in runs/signoff.csv). Its items:
+
+* pass: lock, size, crossings, design, equiv, grid, placement, macros,
+  parasitics, corners, bench, coverage, power, lvs, gatesim, exceptions,
+  constrained, sdc, rtl, routing, mutants;
+* structure: two constant outputs (``s_axi_bresp[0]``, ``s_axi_rresp[0]``)
+  and four unread inputs (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which
+  the interface specifies; they are now listed under [[allow]];
+* electrical: slew on 8,863 pins at SS, all on ``scan_en``'s net (368.5 ps
+  against 320), which drives 7,904 scan enables with no buffer, since the
+  flow's SDC holds ``scan_en`` by case analysis; capacitance on five output
+  buffers of the column outputs (up to 101.1 fF against 92.16);
+* slack: setup at SS -104.1 ps (``in_data[68]`` to its ingress register, 268
+  endpoints) and -135.5 ps on outputs (``out_data[324]``, 71 endpoints); hold
+  -43.1 ps at SS and -41.2 ps at FF on scan hops;
+* clocks: ``u_hash.stage_valid`` 58.4 ps after clk_fabric's mean at SS (at
+  most 50);
+* ir: 122.98% at one cell, ``place12026`` at (9.072, 128.79), the spine's west
+  end just above lane 4, with the bumps as sources;
+* drc had not ended when this record was written.
+
+Own checks on the pre-ECO layout
+--------------------------------
+
+* Flat timing (``flow/check/flat_timing.py``, both netlists with every lane's
+  parasitics): core skew over 33,155 clk_core registers 118.43 ps at SS
+  (488.64 ps at a lane register to 607.07 ps at
+  ``u_egress.g_entry[3].g_slot[3].stored[6]``) and 95.05 ps at FF; the
+  exchange's output hold at FF -42.79 ps into that same egress slot, whose
+  gated branch arrives late on extracted parasitics. 25 items failed.
+* Four-state simulation of the netlist with the lanes' netlist: passed.
+* Scan flush of every chain: passed.

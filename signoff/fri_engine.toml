@@ -60,3 +60,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the top's chains after global placement"
+
+# AXI4-Lite responses are OKAY or SLVERR only, and the registers are 32-bit
+# words at byte addresses (Umangite-FRI interface, Registers and Write responses).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "a response is OKAY (00) or SLVERR (10), so its bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, so the two low bits select nothing"

@@ -16,11 +16,15 @@ multiplier in the band between them.*
 **Status.** fri_lane is signed off: `signoff run signoff/fri_lane.toml` ends in
 SIGNOFF PASS. The lane was rebuilt from an empty build folder by `make
 signoff` at commit `2e18fa3` and gave the pass-5 figures again, to the last
-digit in runs/signoff.csv. The top, fri_engine, is in its fourth pass (run
-fri_engine pass-4): placement, clock tree, global route and detailed route
-are done (no router marker), and its ECO stage was routing its repair when
-these figures were taken; its GDS and sign-off run follow. Until they are
-recorded here, the top is not signed off.
+digit in runs/signoff.csv. The top, fri_engine, went through its fourth pass
+(run fri_engine pass-4) to a final GDS: placement, clock tree, global and
+detailed route (no router marker), the ECO stage and the final stage. Its
+`signoff run` on that final layout was started at the end of the session and
+its verdict is not recorded here. A `signoff run` on the routed top before the
+ECO stage (the same routed database taken through the final stage in a run of
+its own; the pre-ECO run below) failed on the items that signoff/pending
+lists with their figures and causes; its drc check had not ended when these
+figures were taken. The top is not signed off.
 
 RTL is frozen at commit `2241bee`. The die outline that the lane at 52%
 utilization, the channels and the 2:1 shape give is 726.84 x 363.42 um, with
@@ -30,7 +34,8 @@ lanes of 170.1 x 119.61 um and 9.996 um channels.
 
 Lane figures come from run fri_lane pass-5 (scripts of commit `385a4aa`, RTL
 of commit `2241bee`; repeated from an empty build at commit `2e18fa3`), top
-figures from run fri_engine pass-4 (scripts of commit `17928bd`), and the
+figures from run fri_engine pass-4 (scripts of commit `562c3bb`, whose stages
+up to detailed route are those of commit `17928bd`), and the
 bench, coverage and mutant figures from the CI run of commit `08f99c6`.
 Figures through the macros rest on their typical-only view and are estimates.
 
@@ -62,10 +67,18 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top setup at SS, routed, extracted | slack at least 0 | -136.2 ps on `out_data` ports, 340 endpoints | fri_engine pass-4 |
 | Top hold at FF, routed, extracted | slack at least 0 | -43.1 ps on scan hops | fri_engine pass-4 |
 | Top setup and hold after the ECO's repair, before its route | slack at least 0 | -86.1 ps (142 endpoints), +5.0 ps | fri_engine pass-4 |
+| Top setup and hold after the ECO stage, its own extraction | slack at least 0 | -87.3 ps, -2.1 ps | fri_engine pass-4 |
+| Top sign-off, pre-ECO run: setup at SS | slack at least 0 | -104.1 ps inputs, -135.5 ps outputs | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: hold | slack at least 0 | -43.1 ps at SS, scan hops | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: LVS, routing, equiv, rtl, gatesim, crossings, power, bench, mutants | pass | pass | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: electrical | limits of Liberty | slew on 8,863 pins (scan_en), capacitance on 5 output buffers | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: IR drop | 2.0% | 122.98% at one cell, (9.072, 128.79) | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: port registers' skew | 50 ps in clk_fabric | 58.4 ps (u_hash.stage_valid) | fri_engine pass-4, pre-ECO |
+| Core skew across the hierarchy, flat | at most 100 ps | 118.4 ps at SS, 95.1 ps at FF | `flat_timing.py`, pre-ECO |
+| Four-state simulation and scan flush of the netlist | no unknown control output; every chain flushes | pass, pass | pre-ECO netlist |
 | Lane clock pins, spread at SS | | 317.9 to 319.5 ps | fri_engine pass-4 |
 | Die outline, 2:1 | | 726.84 x 363.42 um | fri_engine pass-4 |
 | Channels between lanes | at most 12 um | 9.996 um | fri_engine placement |
-| Top routing, DRC, LVS, IR, flat timing, core skew across the hierarchy | as the specification | not yet measured | |
 | Withdrawn 256x128 shape | absent, fails at link | fails at link | `make test-kit` |
 
 ![fri_engine congestion after global route](runs/img/fri_engine_congestion.png)
@@ -77,12 +90,28 @@ red full of the M2 to M7 tracks; the peak is 97%.*
 ## Open items
 
 The pending rows are in signoff/pending, each with its figure and cause. The
-list is empty: the lane's run passes, and the top has had no sign-off run yet.
+top's rows come from the pre-ECO run, since the run on the final layout did
+not end within the session; the lane's run passes and has none.
 
-- The top's ECO stage was routing its repair when these figures were taken.
-  Its GDS, sign-off run, flat timing across the hierarchy (with the core skew
-  over the lanes' registers), four-state simulation and scan flush of the
-  final netlist have not been run on a routed top.
+- The top's `signoff run` on its final layout (with the ECO), and the own
+  checks on that layout (flat timing, four-state simulation, scan flush, the
+  figures check), were not finished in this session. The pre-ECO run's drc
+  check had not ended when these figures were taken, so its verdict is not
+  recorded either.
+- The pre-ECO run's structure check listed two constant outputs
+  (`s_axi_bresp[0]`, `s_axi_rresp[0]`) and four unread inputs (the low two
+  bits of each AXI address), which the interface document specifies: they are
+  now under [[allow]] in signoff/fri_engine.toml, which no run has read yet.
+- scan_en drives 7,904 scan enables unbuffered: the flow's SDC holds it by case
+  analysis, so no repair buffers its net, and sign-off's slew check fails on
+  8,863 pins. The flow needs an SDC that leaves scan_en free.
+- Core skew across the hierarchy at SS is 118.4 ps on the pre-ECO layout: the
+  latest top registers (egress `g_entry[3].g_slot[3]`, a gated branch) at 607
+  ps and the earliest lane registers at 489 ps. The same branch sets the worst
+  hold at FF on the exchange's output (-42.8 ps).
+- The IR drop of 122.98% sits on one cell at the spine's west end just above
+  lane 4; the flow's own drop report also shows an outlier (a worst node below
+  0 V with an average drop of 1.3%). Its rail's path to the grid was not traced.
 - Top setup after the ECO's repair: -86.1 ps on extracted parasitics at SS,
   142 endpoints, mostly column ports (below) and ingress registers behind
   them.
@@ -125,7 +154,8 @@ list is empty: the lane's run passes, and the top has had no sign-off run yet.
   route path was not exercised.
 - `make signoff` ran from an empty build folder through the lane's sign-off and
   the top's detailed route in this pass, and again from the ECO stage after
-  each change to it; the top's later stages are under way.
+  each change to it, to the final GDS and into the top's sign-off run, which
+  did not end within the session.
 
 ## Building and testing
 
