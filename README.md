@@ -81,6 +81,14 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Channels between lanes | at most 12 um | 9.996 um | fri_engine placement |
 | Withdrawn 256x128 shape | absent, fails at link | fails at link | `make test-kit` |
 
+![fri_engine final layout](runs/img/fri_engine_route.png)
+
+*fri_engine's final layout (run fri_engine pass-4, after its ECO stage), drawn
+from its DEF with the lanes as their abstract views: four lanes north and four
+south of the spine, the clocks and the challenge handshake in the centre
+channel's mouth, the AXI4-Lite and challenge ports on the north edge and the
+hash ports on the west and east edges. The spine's cells, drawn at this scale, fill it.*
+
 ![fri_engine congestion after global route](runs/img/fri_engine_congestion.png)
 
 *The spine's congestion from the global route's guides (run fri_engine
