@@ -236,7 +236,16 @@ pre-ECO run, 6 threads, not recorded in runs/signoff.csv). Its items:
   most 50);
 * ir: 122.98% at one cell, ``place12026`` at (9.072, 128.79), the spine's west
   end just above lane 4, with the bumps as sources;
-* drc had not ended when this record was written.
+* drc passed on 541 of the die's 2,701 windows (the windows the command draws),
+  with 304,501 markers in 16 rules that stock blocks break too, which it does
+  not judge; it took 4,901 s of the run;
+* levels: no run of the lane's own was found for its GDS, since the lane's
+  report lies in the lane's own output folder; the lane's [[macro]] now names
+  it, and a levels-only run then passed;
+* record: runs/signoff.csv has no row for the top yet.
+
+The verdict was SIGNOFF FAIL: 23 checks passed; structure, ir, slack, clocks,
+electrical, levels and record failed.
 
 Own checks on the pre-ECO layout
 --------------------------------

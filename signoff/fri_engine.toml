@@ -21,6 +21,8 @@ name = "fri_lane"
 lef = "$lane/views/fri_lane.lef"
 gds = "$lane/final.gds"
 lib = { slow = "$lane/views/fri_lane_slow.lib", typical = "$lane/views/fri_lane_typical.lib", fast = "$lane/views/fri_lane_fast.lib" }
+# the lane's own sign-off run on that GDS (make lane-signoff)
+report = "$lane/signoff/report.json"
 
 [[mode]]
 name = "func"

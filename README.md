@@ -22,9 +22,12 @@ detailed route (no router marker), the ECO stage and the final stage. Its
 `signoff run` on that final layout was started at the end of the session and
 its verdict is not recorded here. A `signoff run` on the routed top before the
 ECO stage (the same routed database taken through the final stage in a run of
-its own; the pre-ECO run below) failed on the items that signoff/pending
-lists with their figures and causes; its drc check had not ended when these
-figures were taken. The top is not signed off.
+its own; the pre-ECO run below) ended in SIGNOFF FAIL: 23 checks passed, drc
+among them (on 541 of the die's 2,701 windows, as the command draws them), and
+structure, ir, slack, clocks, electrical, levels and record failed. The
+failing items stand in signoff/pending with their figures and causes, but for
+structure and levels, which are now met in the configuration. The top is not
+signed off.
 
 RTL is frozen at commit `2241bee`. The die outline that the lane at 52%
 utilization, the channels and the 2:1 shape give is 726.84 x 363.42 um, with
@@ -70,7 +73,7 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top setup and hold after the ECO stage, its own extraction | slack at least 0 | -87.3 ps, -2.1 ps | fri_engine pass-4 |
 | Top sign-off, pre-ECO run: setup at SS | slack at least 0 | -104.1 ps inputs, -135.5 ps outputs | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: hold | slack at least 0 | -43.1 ps at SS, scan hops | fri_engine pass-4, pre-ECO |
-| Top sign-off, pre-ECO run: LVS, routing, equiv, rtl, gatesim, crossings, power, bench, mutants | pass | pass | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: LVS, DRC, routing, equiv, rtl, gatesim, crossings, power, bench, mutants | pass | pass | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: electrical | limits of Liberty | slew on 8,863 pins (scan_en), capacitance on 5 output buffers | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: IR drop | 2.0% | 122.98% at one cell, (9.072, 128.79) | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: port registers' skew | 50 ps in clk_fabric | 58.4 ps (u_hash.stage_valid) | fri_engine pass-4, pre-ECO |
@@ -103,13 +106,15 @@ not end within the session; the lane's run passes and has none.
 
 - The top's `signoff run` on its final layout (with the ECO), and the own
   checks on that layout (flat timing, four-state simulation, scan flush, the
-  figures check), were not finished in this session. The pre-ECO run's drc
-  check had not ended when these figures were taken, so its verdict is not
-  recorded either.
+  figures check), were not finished in this session, so runs/signoff.csv has
+  no row for the top and its record check fails.
 - The pre-ECO run's structure check listed two constant outputs
   (`s_axi_bresp[0]`, `s_axi_rresp[0]`) and four unread inputs (the low two
   bits of each AXI address), which the interface document specifies: they are
-  now under [[allow]] in signoff/fri_engine.toml, which no run has read yet.
+  now under [[allow]] in signoff/fri_engine.toml, which no full run has read
+  yet. Its levels check found no run of the lane's own on the lane's GDS: the
+  lane's [[macro]] now names the lane's report, and a levels-only run then
+  passed.
 - scan_en drives 7,904 scan enables unbuffered: the flow's SDC holds it by case
   analysis, so no repair buffers its net, and sign-off's slew check fails on
   8,863 pins. The flow needs an SDC that leaves scan_en free.
