@@ -225,9 +225,11 @@ pre-ECO run, 6 threads, not recorded in runs/signoff.csv). Its items:
 * structure: two constant outputs (``s_axi_bresp[0]``, ``s_axi_rresp[0]``)
   and four unread inputs (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which
   the interface specifies; they are now listed under [[allow]];
-* electrical: slew on 8,863 pins at SS, all on ``scan_en``'s net (368.5 ps
-  against 320), which drives 7,904 scan enables with no buffer, since the
-  flow's SDC holds ``scan_en`` by case analysis; capacitance on five output
+* electrical: slew over 0.32 ns on 8,863 pins at SS: 7,895 scan enables on
+  ``scan_en``'s net (up to 368.5 ns), which drives 7,904 of them with no
+  buffer, since the flow's SDC holds ``scan_en`` by case analysis; the others
+  include the ``scan_en`` port (5.93 ns) and input buffers at the ports (up to
+  1.06 ns); capacitance on five output
   buffers of the column outputs (up to 101.1 fF against 92.16);
 * slack: setup at SS -104.1 ps (``in_data[68]`` to its ingress register, 268
   endpoints) and -135.5 ps on outputs (``out_data[324]``, 71 endpoints); hold

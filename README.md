@@ -74,7 +74,7 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top sign-off, pre-ECO run: setup at SS | slack at least 0 | -104.1 ps inputs, -135.5 ps outputs | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: hold | slack at least 0 | -43.1 ps at SS, scan hops | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: LVS, DRC, routing, equiv, rtl, gatesim, crossings, power, bench, mutants | pass | pass | fri_engine pass-4, pre-ECO |
-| Top sign-off, pre-ECO run: electrical | limits of Liberty | slew on 8,863 pins (scan_en), capacitance on 5 output buffers | fri_engine pass-4, pre-ECO |
+| Top sign-off, pre-ECO run: electrical | limits of Liberty | slew on 8,863 pins (7,895 on scan_en's net), capacitance on 5 output buffers | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: IR drop | 2.0% | 122.98% at one cell, (9.072, 128.79) | fri_engine pass-4, pre-ECO |
 | Top sign-off, pre-ECO run: port registers' skew | 50 ps in clk_fabric | 58.4 ps (u_hash.stage_valid) | fri_engine pass-4, pre-ECO |
 | Core skew across the hierarchy, flat | at most 100 ps | 118.4 ps at SS, 95.1 ps at FF | `flat_timing.py`, pre-ECO |
@@ -117,7 +117,7 @@ not end within the session; the lane's run passes and has none.
   passed.
 - scan_en drives 7,904 scan enables unbuffered: the flow's SDC holds it by case
   analysis, so no repair buffers its net, and sign-off's slew check fails on
-  8,863 pins. The flow needs an SDC that leaves scan_en free.
+  8,863 pins, 7,895 of them on that net. The flow needs an SDC that leaves scan_en free.
 - Core skew across the hierarchy at SS is 118.4 ps on the pre-ECO layout: the
   latest top registers (egress `g_entry[3].g_slot[3]`, a gated branch) at 607
   ps and the earliest lane registers at 489 ps. The same branch sets the worst
