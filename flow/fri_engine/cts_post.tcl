@@ -33,6 +33,8 @@ repair_timing_helper
 detailed_placement {*}$::env(ENGINE_LEGALIZE_ARGS)
 check_placement -verbose
 global_connect
+source [file join $::env(ENGINE_ROOT) flow fri_engine strip_census.tcl]
+strip_census "the clock tree"
 
 estimate_parasitics -placement
 report_worst_slack -max

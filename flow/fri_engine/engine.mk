@@ -59,7 +59,7 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.hash
 	cp $(ENGINE_RESULTS)/2_floorplan.odb $@
 
 $(ENGINE)/place_gp.hash: FORCE $(ENGINE)/floorplan.odb
-	@$(HASH) $@ $(ENGINE)/floorplan.odb $(addprefix flow/fri_engine/,global_place_post.tcl port_strips.tcl ready_tree.tcl) \
+	@$(HASH) $@ $(ENGINE)/floorplan.odb $(addprefix flow/fri_engine/,global_place_post.tcl port_strips.tcl strip_census.tcl ready_tree.tcl) \
 		flow/common/scan_stitch.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/place_gp.odb: $(ENGINE)/place_gp.hash
@@ -78,7 +78,7 @@ $(ENGINE)/place.odb: $(ENGINE)/place.hash
 
 # clock tree with the lanes' feeds, and repair against the built tree
 $(ENGINE)/cts.hash: FORCE $(ENGINE)/place.odb
-	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl clock_buffers.tcl clock_reach.tcl clock_late.tcl clock_balance.tcl clock_feeds.tcl scan_reorder.tcl) \
+	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl clock_buffers.tcl clock_reach.tcl clock_late.tcl clock_balance.tcl clock_feeds.tcl scan_reorder.tcl strip_census.tcl) \
 		$(LANE_VIEWS)/fri_lane_slow.latency $(ENGINE_INPUTS)
 
 $(ENGINE)/cts.odb: $(ENGINE)/cts.hash
@@ -88,7 +88,7 @@ $(ENGINE)/cts.odb: $(ENGINE)/cts.hash
 
 # global routing to M7, saved apart so that detailed routing can restart from it
 $(ENGINE)/grt.hash: FORCE $(ENGINE)/cts.odb
-	@$(HASH) $@ $(ENGINE)/cts.odb flow/fri_engine/pre_global_route.tcl $(ENGINE_INPUTS)
+	@$(HASH) $@ $(ENGINE)/cts.odb flow/fri_engine/pre_global_route.tcl flow/fri_engine/strip_census.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/grt.odb: $(ENGINE)/grt.hash
 	$(ENGINE_ORFS) do-5_1_grt

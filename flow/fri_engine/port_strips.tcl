@@ -1,4 +1,7 @@
-# Port buffers of the south and north edges, moved to their pins in the strips
+# Port buffers of the south and north edges, moved to their pins in the strips,
+# and a buffer for each at the spine's edge across the lane. The strips' keep-outs
+# stay up here; global_place_post.tcl legalizes these cells first and the rest
+# with the strips closed. ::port_strip_cells lists the cells placed here.
 
 source $::env(ENGINE_FLOORPLAN_TCL)
 
@@ -8,19 +11,6 @@ set die [$block getDieArea]
 set south_top [expr {round($floorplan(south_y) * $dbu)}]
 set north_bottom [expr {round(($floorplan(north_y) + $floorplan(lane_height)) * $dbu)}]
 
-# lift the strips' keep-outs that macros.tcl set for global placement
-set lifted 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box yMax] <= $south_top || [$box yMin] >= $north_bottom} {
-    odb::dbBlockage_destroy $blockage
-    incr lifted
-  }
-}
-if {$lifted != 2} {
-  utl::error FLW 950 "found $lifted strip keep-outs, expected 2"
-}
-
 # The buffer of an input port is the one cell its net drives, that of an
 # output port the cell that drives it. Clock ports and the lanes' own scan
 # ports have none.
@@ -28,6 +18,7 @@ set rows_in [expr {round(0.54 * $dbu)}]
 set moved 0
 set skipped {}
 set crossings {}
+set ::port_strip_cells {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -60,6 +51,7 @@ foreach bterm [$block getBTerms] {
   }
   $inst setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
+  lappend ::port_strip_cells $inst
   incr moved
   lappend crossings $bterm $inst $pin_x [expr {$pin_y == [$die yMin]}]
 }
@@ -110,5 +102,6 @@ foreach {bterm strip_buffer pin_x south} $crossings {
   $cross_net setDoNotTouch 1
   $cross setLocation [expr {$pin_x - [$cross_master getWidth] / 2}] [expr {$south ? $spine_south : $spine_north}]
   $cross setPlacementStatus PLACED
+  lappend ::port_strip_cells $cross
 }
 utl::info FLW 954 "$index port nets given a buffer at the spine's edge across the lane"

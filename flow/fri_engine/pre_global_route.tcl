@@ -39,3 +39,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 utl::info FLW 937 "$kept port nets kept out of repair"
+
+source [file join $::env(ENGINE_ROOT) flow fri_engine strip_census.tcl]
+strip_census "placement and the clock tree"
