@@ -18,8 +18,13 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
-report_checks -path_delay min_max -format end
+
+# The model is written before any timing report. Arrivals that a report has
+# computed with the outputs' set_load are reused by the model writer, which
+# then adds its own load delay, so the load was counted twice (13 ps on every
+# output arc at FF, 27 ps at SS).
 write_timing_model -library_name fri_lane_$view_corner $views/fri_lane_$view_corner.lib
+report_checks -path_delay min_max -format end
 
 # mean clock arrival at the lane's registers, which the top's tree matches
 source /opt/signoff/sdc.tcl
