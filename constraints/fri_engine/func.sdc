@@ -139,3 +139,10 @@ foreach {edge period chains} [list $core_edge $core_period $core_chains \
   }
   port_budget $edge $period 0.50 $inputs $outputs
 }
+
+# scan_en is 0 here, so the scan inputs reach only the scan flops' SI pins,
+# which the flops then ignore. OpenSTA times the SI setup checks all the same,
+# since it drops their condition on SE, so setup from the scan inputs is cut.
+# Hold stays timed. The structural proof is the check-scan-func target, run
+# on the final netlists of both levels.
+set_false_path -setup -from [get_ports {scan_in[*]}]
