@@ -101,6 +101,7 @@ export ENGINE_HOLD_MARGIN = 10
 
 # routing, then an ECO on the routed and filled database
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/pre_detail_route.tcl
 export ECO_HOLD_TARGET = 5
 export ECO_SETUP_TARGET = 0
 

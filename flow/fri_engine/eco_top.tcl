@@ -71,8 +71,12 @@ proc ::repair_timing {args} {
 source [file join $::env(ENGINE_ROOT) flow fri_engine eco_clock.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine eco_electrical.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine rail_ends.tcl]
+source [file join $::env(ENGINE_ROOT) flow fri_engine routing_layers.tcl]
 rename ::global_route ::eco_top_global_route
 proc ::global_route {args} {
+    if {"-start_incremental" in $args} {
+        routing_layers_global
+    }
     ::eco_top_global_route {*}$args
     if {"-start_incremental" in $args} {
         utl::info FLW 973 "[eco_clock] delay buffers taken out of late clock branches"
@@ -81,6 +85,7 @@ proc ::global_route {args} {
 }
 rename ::detailed_route ::eco_top_detailed_route
 proc ::detailed_route {args} {
+    routing_layers_detailed
     utl::info FLW 952 "[rail_ends_connect] via stacks added on the spine's outer rails"
     ::eco_top_detailed_route {*}$args
 }

@@ -88,7 +88,7 @@ $(ENGINE)/cts.odb: $(ENGINE)/cts.hash
 
 # global routing to M7, saved apart so that detailed routing can restart from it
 $(ENGINE)/grt.hash: FORCE $(ENGINE)/cts.odb
-	@$(HASH) $@ $(ENGINE)/cts.odb flow/fri_engine/pre_global_route.tcl flow/fri_engine/strip_census.tcl $(ENGINE_INPUTS)
+	@$(HASH) $@ $(ENGINE)/cts.odb flow/fri_engine/pre_global_route.tcl flow/fri_engine/routing_layers.tcl flow/fri_engine/strip_census.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/grt.odb: $(ENGINE)/grt.hash
 	$(ENGINE_ORFS) do-5_1_grt
@@ -97,7 +97,7 @@ $(ENGINE)/grt.odb: $(ENGINE)/grt.hash
 
 # detailed routing and fill
 $(ENGINE)/route.hash: FORCE $(ENGINE)/grt.odb
-	@$(HASH) $@ $(ENGINE)/grt.odb $(ENGINE_INPUTS)
+	@$(HASH) $@ $(ENGINE)/grt.odb flow/fri_engine/pre_detail_route.tcl flow/fri_engine/routing_layers.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/route.odb: $(ENGINE)/route.hash
 	cp $(ENGINE)/grt.odb $(ENGINE_RESULTS)/5_1_grt.odb
@@ -112,7 +112,7 @@ $(ENGINE)/route.odb: $(ENGINE)/route.hash
 # setup without buffer removal, and gives the spine's outer rails their vias
 # (rail_ends.tcl).
 ENGINE_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.tcl $(addprefix flow/fri_engine/,eco_sdc.tcl eco_top.tcl \
-	eco_clock.tcl eco_electrical.tcl rail_ends.tcl)
+	eco_clock.tcl eco_electrical.tcl rail_ends.tcl routing_layers.tcl)
 
 $(ENGINE)/eco.hash: FORCE $(ENGINE)/route.odb
 	@$(HASH) $@ $(ENGINE)/route.odb $(ENGINE_ECO_SCRIPTS) $(ENGINE_INPUTS)

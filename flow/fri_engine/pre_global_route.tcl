@@ -26,6 +26,10 @@ proc ::repair_timing_helper {args} {
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 
+# M7 open over the lanes
+source [file join $::env(ENGINE_ROOT) flow fri_engine routing_layers.tcl]
+routing_layers_global
+
 # Port nets are kept as they are. In pass 3, repair_design after global
 # routing put buffers on in_data nets where the wire crosses a south lane;
 # legalization moved them off the lane, up to 76 um along the spine's edge,
