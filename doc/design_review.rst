@@ -5,7 +5,7 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Only faults that could be shown with a failing case were kept. Each was then fixed
-in the *Umangite-FRI specification*, or kept with a reason. R14 to R24 came up
+in the *Umangite-FRI specification*, or kept with a reason. R14 to R27 came up
 later and were reviewed the same way, and any later change to the architecture
 is added here too.
 
@@ -281,7 +281,55 @@ top-level testbench, selected with ``+test=`` (for example
        the latest gated branch of the top's tree, and -12.2 ps at SS from
        ``scan_in[34]``. Timing through the lanes' views did not see either.
      - medium
-     - Open. The branch's latency and the scan hop are set by the tree stage,
-       which the reorder of R22 changes; the flat check is run again on the
-       next final layout.
-     - ``make check-flat-timing`` (to be run)
+     - Two causes outside the tree. The lane's views were written after a
+       timing report had computed the outputs' arrivals with the views SDC's
+       10 fF load, and the model writer added its own load delay to them, so
+       every output arc was 13 ps late at FF (27 ps at SS) and the top's hold
+       repair saw these hops 11.4 ps better than they are. The views are now
+       written before any report. The flat check took the port budgets'
+       reference clock arrival over all registers, the lanes' included, where
+       sign-off takes the top's own, which moved ``scan_in[34]``'s hold by
+       14.8 ps. The rest of the FF gap, about 8.6 ps, lies in the view format,
+       which keeps one arrival per output arc.
+     - ``make check-flat-timing`` on the next final layout (to be run)
+   * - R25
+     - Sign-off's functional mode timed setup from the ``scan_in`` ports into
+       the lanes' scan inputs (-37.8 ps at SS on pass 4b). In that mode
+       ``scan_en`` is 0, so these paths carry no data, but OpenSTA times the
+       scan flops' SI setup checks whatever SE holds.
+     - medium
+     - The functional SDC cuts setup from the ``scan_in`` ports. Hold and the
+       port budget stay. The exception rests on a structural proof on the
+       final netlists of both levels: from each ``scan_in`` port, through
+       buffers, inverters and the lane boundary, every load is a flop input
+       that the flop's Liberty next state ignores while its scan enable is 0,
+       and that enable is ``scan_en`` with an even number of inversions.
+     - ``make check-scan-func`` (43 ports, 43 SI endpoints on pass 4b) and
+       ``make check-scan-func-broken`` (nine planted faults, each caught)
+   * - R26
+     - Every top wire that crosses a lane was routed round it through the
+       channels. With M7 as the top routing layer, the global router takes M7
+       over a lane as blocked, because the lane obstructs M6 below it and no
+       layer above it is in range. In trial 6a, 418 port nets overflowed before
+       global route converged, and setup read -697 ps after it. The same
+       detours gave pass 4b its port nets up the channels (R20).
+     - high
+     - The global router gets M8 in range at no capacity, so that M7 over the
+       lanes is open and no signal wire is put above M7; the detailed router
+       and the ECO's route stop at M7. Alone on trial 6a's tree-stage database,
+       three crossing nets ran through the channels with M2 to M7 and
+       straight over the lane on M7 with M8 in range. Pass 6's global route
+       converged after five extra iterations with M7 8.9% used.
+     - global route of trial 6a (again) and pass 6, and sign-off's routing check
+       on the next final layout (to be run)
+   * - R27
+     - Global placement leaves some spine cells over the south lanes, pulled
+       toward the port buffers at the pins. Legalized with the strips open,
+       they went to the strips' rows (118 cells in trial 5f), and their nets
+       ran over a lane and back.
+     - medium
+     - The port buffers and the spine-edge buffers are legalized first, with
+       every other cell held, and the rest with the strips' keep-outs up. A
+       count after placement and the tree finds no other cell in the strips
+       in trial 6a and pass 6.
+     - the placement and tree stages of trial 6a and pass 6

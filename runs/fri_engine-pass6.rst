@@ -1,0 +1,118 @@
+fri_engine pass 6: the strips' legalization and M7 over the lanes
+==================================================================
+
+Pass 5 reached the tree stage with good estimates, but its global route did
+not converge. Pass 6 finds two causes, one in legalization and one in the
+global router's view of M7 over the lanes, and fixes both. It also rebuilds
+the lane's timing views, whose output arcs were late, and cuts setup from the
+scan inputs in the functional mode. Every stage used 8 threads, on the
+signed-off lane (fri_lane pass 5) with rebuilt views. Slack is in ps, setup at
+SS and hold at FF; *est.* marks the flow's placement or global-route
+estimate.
+
+* Trial 6a ran the scripts of commit ``eb7b15b`` with the lane's old views,
+  in a build folder of its own. Its global route was run a second time, from
+  its tree-stage database, with the scripts of commit ``b3a61d1``.
+* Pass 6 ran the scripts of commit ``b3a61d1`` from synthesis, with the
+  rebuilt views.
+
+Cells in the strips
+-------------------
+
+Global placement leaves some spine cells over the south lanes, pulled south
+by the port buffers at the pins. In pass 5 the strips' keep-outs were lifted
+before the first legalization, which then put those cells in the strips'
+rows, the nearest legal places: 118 cells in trial 5f, inverters of output
+paths and the repair buffers on their nets. Each such net ran from the spine
+over the lane to the strip and back.
+
+The port buffers and the spine-edge buffers are now legalized first, with
+every other cell held where global placement left it (2,741 cells moved, by
+0.9 um at most). The rest is then legalized with the keep-outs up, which
+sends the cells over the lanes to the spine, and the keep-outs are lifted for
+the later stages. A count of cells in the strips other than port buffers and
+taps is logged after placement and after the tree::
+
+    [INFO FLW-0956] after global placement: 0 cells in the edge strips besides port buffers and taps
+    [INFO FLW-0956] after the clock tree: 0 cells in the edge strips besides port buffers and taps
+
+Placement took about 11 minutes from global placement to the placed design,
+against about 25 in pass 4.
+
+M7 over the lanes
+-----------------
+
+Trial 6a's global route converged after 17 extra iterations, but setup read
+-697.4 ps in the repair that followed, which was stopped. The congestion report of its fifth and tenth iterations
+listed 418 nets with overflow, all of them the crossing nets between a port
+buffer and its spine-edge buffer, in tiles of zero capacity over the lanes.
+The M7 straps lie 10.8 um apart and did not cover those columns, and the
+lane's abstract obstructs M1 to M6 only.
+
+On a copy of trial 6a's tree-stage database with every other signal net
+removed, three of these nets were routed alone:
+
+=============================================  ==========================
+Routing layers                                 Route of the three nets
+=============================================  ==========================
+M2 to M7 (the flow's)                          M2 and M3, through the channels, up to 81 um aside
+M2 to M7, no grid                              the same
+M2 to M7, lanes removed                        straight, on M2 and M3
+M2 to M8                                       straight over the lane on M7
+M2 to M8, M8 at no capacity                    straight over the lane on M7
+=============================================  ==========================
+
+The router takes M7 over a lane as blocked when M7 is the top routing layer:
+the lane obstructs M6 below it and no layer above it is in range. Every wire
+that must cross a lane was routed round it. The same detours gave pass 4b its
+port nets up the channels and their slew misses. The global router now has
+M8 in range at no capacity (``routing_layers.tcl``), so no signal wire is put
+on M8, and the detailed router and the ECO's route are set back to M2 to M7
+before they run.
+
+Trial 6a's global route again, from its tree stage with the old views::
+
+    [INFO GRT-0102] Start extra iteration 5/30
+    M7             2903977        262487            9.04%             0 /  0 /  0
+    Total         14417980       2482461           17.22%             0 /  0 /  0
+
+Its worst paths after the global route's repair were outputs (-70.2 ps *est.*,
+``out_data[11]``), launched by the egress output registers on a gated branch
+that arrived about 96 ps after the top's mean, and an ingress register of slot
+0 (-62.0 ps *est.*) 250 ps of wire along the spine from its spine-edge buffer.
+
+Lane views and the scan inputs
+------------------------------
+
+A study of pass 4b's flat hold miss into ``g_entry[3].g_slot[3]`` found that
+the lane's Liberty views were written after a timing report had computed the
+outputs' arrivals with the views SDC's 10 fF load, and that the model writer
+added its own load delay to them. Every output arc was 13 ps late at FF and
+27 ps at SS. The views are now written before any report and were rebuilt;
+only the output arcs changed. The tree stage's hold repair now sees the
+exchange hops as they are: 788 hold buffers against 573 in trial 6a.
+
+The functional SDC now cuts setup from the ``scan_in`` ports, with a
+structural proof on the final netlists (``check-scan-func``), since those
+paths carry no data while ``scan_en`` is 0 (review item R25).
+
+Results
+-------
+
+=====================================  ===============  ===============
+Stage                                  Trial 6a         Pass 6
+=====================================  ===============  ===============
+Tree stage, setup *est.*               -66.2            -51.2
+Tree stage, hold *est.*                +10.0            +10.0
+Hold buffers at the tree stage         573              788
+Global route, extra iterations         17 (5 again)     5
+Global route, overflow                 0                0
+After global route's repair *est.*     -697.4 (-84.8)   -58.0, 2 endpoints
+=====================================  ===============  ===============
+
+Trial 6a's first figure is from its repair, stopped; the one in
+parentheses is from its second global route.
+
+Pass 6's congestion map after global route peaks at 98% of the M2 to M7
+tracks in 2 um tiles, at the spine's south edge behind the ingress columns
+(``runs/img/fri_engine_pass6_congestion.png``).
