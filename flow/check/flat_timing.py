@@ -35,6 +35,8 @@ LINES = {
     "header": re.compile(rf"^flat_timing corner {NAME} mode {NAME}$"),
     "design": re.compile(r"^design instances (\d+) lanes (\d+)$"),
     "parasitics": re.compile(r"^parasitics lanes (\d+) unannotated_drivers (\d+) of (\d+)$"),
+    "reference": re.compile(rf"^reference {NAME} (?:{NUMBER} ps at {NAME} over (\d+) registers, "
+                            r"(\d+) in the lanes left out|none)$"),
     "slack": re.compile(rf"^(setup|hold|exchange_in setup|exchange_in hold|exchange_out setup|exchange_out hold)"
                         rf"(?: {NAME})? (?:{NUMBER} ps from {NAME} to {NAME}|none)$"),
     "exchange": re.compile(r"^exchange lane_inputs (\d+) lane_outputs (\d+)$"),
@@ -66,6 +68,7 @@ def parse(path, corner, mode, lanes, summary):
         return
     lines = path.read_text().splitlines()
     slacks = {}
+    references = {}
     arrivals = {}
     seen = set()
     for number, line in enumerate(lines, 1):
@@ -87,6 +90,11 @@ def parse(path, corner, mode, lanes, summary):
             summary.figure(corner, mode, "parasitics", f"{annotated} lanes read, {unannotated} loaded nets "
                            f"without parasitics ({listed} drivers unannotated in all)",
                            annotated == lanes and unannotated == 0)
+        elif kind == "reference":
+            clock = match.group(1)
+            if clock in references:
+                summary.fail(corner, mode, f"the reference of {clock} is given twice in {path}")
+            references[clock] = match.groups()[1:]
         elif kind == "slack":
             check, clock, slack, start, end = match.groups()
             key = f"{check} {clock}" if clock else check
@@ -115,6 +123,20 @@ def parse(path, corner, mode, lanes, summary):
                            skew <= MAX_CORE_SKEW_PS and top > 0 and lane > 0 and total == top + lane)
         elif kind == "end" and number != len(lines):
             summary.fail(corner, mode, f"{path} goes on after its end line")
+
+    # port budgets' reference, a register of the top
+    for clock in CLOCKS:
+        if clock not in references:
+            summary.fail(corner, mode, f"no reference of {clock} in {path}")
+            continue
+        arrival, pin, top, lane = references[clock]
+        if pin is None:
+            summary.figure(corner, mode, f"reference {clock}", "no reference register", False)
+            continue
+        inside_lane = "/" in pin.rpartition("/")[0]
+        text = f"{pin} at {float(arrival):.2f} ps, nearest the mean of {top} registers ({lane} in the lanes left out)"
+        summary.figure(corner, mode, f"reference {clock}", text + (", a lane's register" if inside_lane else ""),
+                       not inside_lane and int(top) > 0)
 
     expected = [f"{check} {clock}" for clock in CLOCKS + ["all"] for check in ("setup", "hold")]
     expected += [f"exchange_{way} {check}" for way in ("in", "out") for check in ("setup", "hold")]

@@ -108,8 +108,59 @@ puts "flat_timing: parasitics read at [clock format [clock seconds] -format %T]"
 # The port budgets count from the mean clock arrival, which needs the clocks
 # propagated through the built trees while the SDC is read.
 set ::clock_tree_built 1
+
+# We cut the helper's register list to the top's own registers as soon as the
+# SDC sources it, which gives sign-off's reference. The helper leaves a hardened
+# block's registers out of the mean only where a database names the block, and
+# none is read here, so the lanes' registers would pull the mean, and every
+# port budget, 9 to 17 ps early.
+proc top_latencies {args} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::all_latencies {*}$args] {
+    set ::reference_count($clock,top) 0
+    set ::reference_count($clock,lane) 0
+    dict for {pin corners} $pins {
+      if {[string first / [get_full_name [$pin instance]]] < 0} {
+        dict set found $clock $pin $corners
+        incr ::reference_count($clock,top)
+      } else {
+        incr ::reference_count($clock,lane)
+      }
+    }
+  }
+  return $found
+}
+
+proc skip_lane_registers {args} {
+  if {[info procs ::clock_arrival::latencies] ne ""} {
+    catch {rename ::clock_arrival::all_latencies ""}
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    interp alias {} ::clock_arrival::latencies {} top_latencies
+  }
+}
+
+trace add execution source leave skip_lane_registers
 read_sdc [setting FLAT_SDC]
+trace remove execution source leave skip_lane_registers
 set_propagated_clock [all_clocks]
+
+# reference of the port budgets, as the helper chose it while the SDC was read
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![info exists ::reference_count($name,top)]} {
+    error "the port budgets of $name were not measured over the top's registers"
+  }
+  set chosen [array names ::clock_arrival::chosen "$name,*"]
+  if {![llength $chosen]} {
+    puts $report "reference $name none"
+  }
+  foreach key $chosen {
+    set pin $::clock_arrival::chosen($key)
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    puts $report [format "reference %s %.2f ps at %s over %d registers, %d in the lanes left out" \
+                    $name $arrival [get_full_name $pin] $::reference_count($name,top) $::reference_count($name,lane)]
+  }
+}
 
 # With scan_en held at 1, OpenSTA passes no rising edge through an ICG, which
 # leaves the gated registers' shift paths untimed. Shift mode is timed with

@@ -44,7 +44,8 @@ flat=("$python" flow/check/flat_timing.py --reports)
 expect flat_clean pass "${flat[@]}" FF:func:$cases/flat_clean.rpt
 expect flat_hold_negative "FAIL FF func exchange_out hold" "${flat[@]}" FF:func:$cases/flat_hold_negative.rpt
 expect flat_skew_over "FAIL FF func core skew" "${flat[@]}" FF:func:$cases/flat_skew_over.rpt
-expect flat_unparsed "unparsed line 6" "${flat[@]}" FF:func:$cases/flat_unparsed.rpt
+expect flat_reference_lane "FAIL FF func reference clk_core" "${flat[@]}" FF:func:$cases/flat_reference_lane.rpt
+expect flat_unparsed "unparsed line 9" "${flat[@]}" FF:func:$cases/flat_unparsed.rpt
 expect flat_truncated "no end line" "${flat[@]}" FF:func:$cases/flat_truncated.rpt
 expect flat_missing "does not exist" "${flat[@]}" SS:shift:$out/no_such_report.rpt
 expect flat_warning "Warning 349" "$python" flow/check/flat_timing.py --sta $cases/fake_sta.sh \
