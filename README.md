@@ -26,16 +26,22 @@ ps), setup at TT (-6.3 ps), and drop at points inside two lanes (2.09% and
 2.12% against 2%). The project's flat timing fails, and so does its IR sum on
 VSS (2.516% against 2.5%).
 
-The scripts now in the repository are those of the top's pass 5, which
-takes on those classes one by one: rows in the edge strips in front of the
+The scripts now in the repository are those of the top's pass 6. Pass 5 took
+on the classes above one by one: rows in the edge strips in front of the
 lanes for the port buffers, a second buffer across the lane at the spine's
 edge, a planned tree for `out_ready`, clock-gate enables from registers in
 the pass-through, the scan chains stitched again in the clock tree's order,
 `scan_en` buffered at placement, M8/M9 straps at their maximum width, and the
-edge pins clear of the M7 straps. Pass 5 has not reached detailed routing,
-because its global route does not converge yet (see its run record and the
-open items), so `make signoff` from these scripts does not get past the top's global
-route.
+edge pins clear of the M7 straps. Its global route did not converge. Pass 6
+found two causes and fixed both: legalization had put spine cells into the
+strips, and the global router took M7 over the lanes as blocked, so every
+wire that crosses a lane went round it through the channels (review items
+R26 and R27). It also rebuilt the lane's timing views, whose output arcs were
+13 to 27 ps late, and cut setup from the scan inputs in the functional mode
+with a structural proof (R24, R25). Pass 6's global route converged with no
+overflow after five extra iterations, at -58.0 ps *est.* on two endpoints
+after its repair, and it is in detailed routing (run record *fri_engine pass
+6*).
 
 RTL was frozen at commit `2241bee`. Since then the pass-through alone has
 changed (commit `8b845bd`, review item R18), after the top's sign-off found a
@@ -51,9 +57,9 @@ figures from runs fri_engine pass-4 (scripts of commit `562c3bb`, whose stages
 up to detailed route are those of commit `17928bd`) and pass-4b (the ECO
 stage of commit `61379a1` on pass 4's routed database), the pass-5 rows from
 its trials (scripts of commits `b4883a6` to `d68c2bf`, named in its run
-record), and the bench, coverage and mutant figures from the CI run of
-commit `08f99c6`. Figures
-through the macros rest on their typical-only view and are estimates.
+record), the pass-6 rows from its run (scripts of commit `b3a61d1`), and
+the bench, coverage and mutant figures from the CI run of commit `08f99c6`.
+Figures through the macros rest on their typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -81,7 +87,10 @@ through the macros rest on their typical-only view and are estimates.
 | Top global route | no overflow | 0, 1,523 mm of wire | fri_engine pass-4 |
 | Top setup and hold at SS / FF after the tree, pass 5 | slack at least 0 | +5.0 / +10.0 ps *est.*, 548 hold buffers (pass 4: -18.4 / +9.6, 7,348) | fri_engine trial 5d |
 | Top clk_core registers at SS after the tree, pass 5 | within 100 ps with the lanes' | mean 541.1 ps against the lanes' 546.6 | fri_engine trial 5d |
-| Top global route, pass 5 | no overflow | did not converge (trials 5d and 5e with M7 straps at 5.4 um, 5f at 10.8 um) | fri_engine pass 5 |
+| Top global route, pass 5 | no overflow | did not converge (trials 5d and 5e with M7 straps at 5.4 um, 5f at 10.8 um); causes in review items R26 and R27 | fri_engine pass 5 |
+| Top global route, pass 6 | no overflow | 0 after 5 extra iterations, M7 8.9% used | fri_engine pass 6 |
+| Top setup at SS after global route, pass 6 | slack at least 0 | -58.0 ps *est.*, 2 endpoints (ingress slot 0) | fri_engine pass 6 |
+| Top hold buffers at the tree stage, pass 6 | | 788 (lane views rebuilt) | fri_engine pass 6 |
 | IR drop, model of the grid above M5 | 2.0% | 1.91% / 1.93% with M8 and M9 at 2.0 um *model* (pass 4b: 2.09% / 2.12% at sign-off) | *fri_engine pass 5* record |
 | Top detailed route | no marker | 0 after 7 iterations, 1,438 mm of wire | fri_engine pass-4 |
 | Top setup at SS, routed, extracted | slack at least 0 | -136.2 ps on `out_data` ports, 340 endpoints | fri_engine pass-4 |
@@ -101,7 +110,7 @@ through the macros rest on their typical-only view and are estimates.
 | Top power | | 457.3 mW | fri_engine pass-4b |
 | IR sum per rail, top plus lane | at most 2.5% | VDD 2.453%, VSS 2.516% | `make check-figures`, pass-4b |
 | Core skew across the hierarchy, flat | at most 100 ps | 98.07 ps at SS, 80.42 ps at FF (pass 4: 118.48, 95.24) | `flat_timing.py`, pass-4b |
-| Flat timing across the hierarchy | slack at least 0 | setup -68.11 ps at SS; hold -16.63 ps at FF (exchange output), -12.23 ps at SS (`scan_in`) | `flat_timing.py`, pass-4b |
+| Flat timing across the hierarchy | slack at least 0 | setup -85.56 ps at SS (`in_data[68]`); hold -16.63 ps at FF (exchange output); `scan_in[34]` hold at SS +2.58 ps (check of commit `6edc6db`; -68.11 and -12.23 ps with the lanes' registers in the port reference) | `flat_timing.py`, pass-4b |
 | Four-state simulation and scan flush of the netlist | no unknown control output; every chain flushes | pass, pass | pass-4b netlist |
 | Lane clock pins, spread at SS | | 317.9 to 319.5 ps | fri_engine pass-4 |
 | Die outline, 2:1 | | 726.84 x 363.42 um | fri_engine pass-4 |
@@ -131,15 +140,9 @@ has a fix in the pass-5 scripts, judged so far at placement and the clock
 tree (run record *fri_engine pass 5*), and none has been through detailed
 routing and sign-off yet.
 
-- Global route of pass 5 does not converge. In every trial with the
-  crossing buffers the router ran 28 or more extra iterations on overflow
-  over the south lanes, in tiles a few um beside M7 strap pairs. Nets there
-  include ones that run from the spine over a lane to a repair buffer
-  legalized into the edge strip and back: cells that global placement
-  leaves over a south lane's lower half find their nearest rows in the strip
-  once its keep-out is lifted. The next step is to fix the port buffers at
-  their pins, legalize the rest with the keep-outs up, and keep later repair
-  buffers of other nets out of the strips.
+- Pass 6 has not been through detailed routing, the ECO stage and sign-off
+  yet; the figures of the classes below are still pass 4b's unless a line
+  says otherwise.
 
 - Column and edge ports (306 slew pins, setup -85.6 ps into the ingress
   registers, -31.9 ps at the outputs on pass 4b). The core now reaches into
@@ -158,7 +161,9 @@ routing and sign-off yet.
   tree stage's hold repair added 548 buffers in pass 5 against 7,348 in pass
   4. `scan_en` is free in the flow's SDC and timed in the shift SDC. The
   `scan_in` ports' func-mode setup into the lanes' scan inputs (-37.8 ps on
-  pass 4b) has not been judged on a routed layout.
+  pass 4b) is no longer timed: the functional SDC cuts setup from the scan
+  inputs, and `make check-scan-func` proves on the final netlists that every
+  `scan_in` port reaches only SI pins held off while `scan_en` is 0 (R25).
 - IR drop (2.09% / 2.12% inside lanes 2 and 4). A model of the grid put 40% of
   it on the lanes' M6 pins between M7 straps 10.8 um apart and a quarter on
   M8. M8 and M9 are now 2.0 um wide, their maximum, which the model puts at
@@ -166,16 +171,24 @@ routing and sign-off yet.
   well (1.63% / 1.47% in the model) made global route overflow over the
   lanes in two trials, so the pitch stays at 10.8 um. Sign-off's ir check has
   not run on the new grid.
-- Flat timing across the hierarchy (pass 4b): setup -68.1 ps at SS, hold at FF
-  -16.6 ps from the lanes into the egress slot `g_entry[3].g_slot[3]` behind
-  the latest gated branch, hold at SS -12.2 ps from `scan_in[34]`. Not yet
-  run on a pass-5 layout.
+- Flat timing across the hierarchy (pass 4b): hold at FF -16.6 ps from the
+  lanes into the egress slot `g_entry[3].g_slot[3]` behind the latest gated
+  branch. The lane views' late output arcs hid 11.4 ps of it from sign-off
+  and the top's hold repair; the views are rebuilt. The flat check now counts
+  port budgets from the top's own registers, as sign-off does, and then reads
+  sign-off's port figures on pass 4b to the last digit (setup -85.56 ps at
+  `in_data[68]`, hold +2.58 ps at `scan_in[34]`). The check does this by
+  keeping the SDC helper's register list to the top's registers while the
+  SDC is read, which depends on two internal names of that helper; if they
+  change, the check fails rather than passes. Not yet run on a pass-6
+  layout.
 - The sequencer's state into 13 crossbar registers (-3.8 ps) and setup at TT
   (-6.3 ps) on pass 4b were not worked on.
 - Crossbar lane 0's partner_valid mutant survives: tx_valid and
   partner_valid reach rx_valid only in cycles whose rx_kind no decode in the
   lane reads, so no port shows the difference. Lane 2's tx_valid mutant also
-  survived in one run (18 of 20 control mutants, above the 14 required).
+  survived, in the CI run of commit `1a199fb` as in an earlier one (18 of 20
+  control mutants, above the 14 required).
 - The ECO stage on the top needs workarounds in `flow/fri_engine/eco_top.tcl`:
   the resizer crashed in its buffer-removal move and stopped in its
   rebuffering move (RSZ-0074), so setup repair runs by sizing and swaps
