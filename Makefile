@@ -255,7 +255,7 @@ signoff-runs:
 
 own-checks: lane-scan lane-scan-broken engine-scan engine-scan-broken engine-scan-trace engine-scan-trace-broken \
 	lane-netsim lane-netsim-broken \
-	engine-netsim engine-netsim-broken engine-rate engine-rate-broken check-scan-func check-scan-func-broken check-flat-timing check-figures test-checks
+	engine-netsim engine-netsim-broken engine-rate engine-rate-broken check-scan-func check-scan-func-broken check-mutant-equivalence check-flat-timing check-figures test-checks
 
 check-flat-timing: $(LANE)/final.odb $(ENGINE)/final.odb
 	$(PYTHON_EXE) flow/check/flat_timing.py --lib-dir $(KIT_DIR)/lib/NLDM \
@@ -278,3 +278,4 @@ ci: ci-model test-kit ci-flow test-flow-checks check-floorplan-lane ci-early-lan
 include flow/handoff/handoff.mk
 include flow/check/rate.mk
 include flow/check/scan_func.mk
+include flow/check/mutants.mk

@@ -1,0 +1,17 @@
+// Latch-based model of the kit's clock-gating cell, for formal runs only
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -184,11 +184,18 @@ routing and sign-off yet.
   layout.
 - The sequencer's state into 13 crossbar registers (-3.8 ps) and setup at TT
   (-6.3 ps) on pass 4b were not worked on.
-- Crossbar lane 0's partner_valid mutant survives: tx_valid and
-  partner_valid reach rx_valid only in cycles whose rx_kind no decode in the
-  lane reads, so no port shows the difference. Lane 2's tx_valid mutant also
-  survived, in the CI run of commit `1a199fb` as in an earlier one (18 of 20
-  control mutants, above the 14 required).
+- Two control mutants survive the bench in every mutants run (18 of 20, above
+  the 14 required): crossbar lane 0's `partner_valid` stuck at 0, and lane 2's
+  `tx_valid` stuck at 0, whose only reader is that same `partner_valid`. They
+  change lane 0's `rx_valid` only in cycles that carry a partner element, and
+  the lane reads `rx_valid` only for the other kinds, so no port can show
+  them and no test can catch them. `make check-mutant-equivalence` proves this
+  with SymbiYosys (abc pdr, about ten minutes): two copies of the crossbar and
+  the eight lanes' control, one with every `tx_valid` and lane 0's
+  `partner_valid` cut free, give equal control outputs in every cycle from a
+  start of zeros. Two negative tasks, which cut `rx_valid` or `partner_hit`
+  instead, fail as they must. The proof leaves the lanes' other inputs free
+  and does not cover starts other than zeros.
 - The ECO stage on the top needs workarounds in `flow/fri_engine/eco_top.tcl`:
   the resizer crashed in its buffer-removal move and stopped in its
   rebuffering move (RSZ-0074), so setup repair runs by sizing and swaps
