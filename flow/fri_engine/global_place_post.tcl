@@ -42,12 +42,42 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Step 2, strips closed: the rest, of which global placement left some over
-# the lanes, goes to the spine and the channels, never to a strip, where its
-# nets would run over a lane and back.
+# Step 2, strips closed: the rest goes to the spine, never to a strip or to
+# the gaps at the west and east ends, where its nets would run over a lane
+# and back. Global placement leaves some cells over the lanes and in the
+# strips, pulled toward the port buffers; the legalizer would take them to
+# the nearest rows, so they are first moved straight to the spine's edge.
+# With the strips' keep-outs lifted, the blockages left are the lanes'
+# keep-outs, each a lane with its halo, and the spine lies between them.
 foreach inst $::port_strip_cells {
   $inst setPlacementStatus FIRM
 }
+set middle [expr {round(($floorplan(spine_low) + $floorplan(spine_high)) / 2 * $dbu)}]
+set spine_bottom 0
+set spine_top [$die yMax]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] < $middle} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  }
+}
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < $spine_bottom} {
+    $inst setLocation [$box xMin] [expr {$spine_bottom + round(0.27 * $dbu)}]
+    incr lifted
+  } elseif {[$box yMax] > $spine_top} {
+    $inst setLocation [$box xMin] [expr {$spine_top - round(0.54 * $dbu)}]
+    incr lifted
+  }
+}
+utl::info FLW 957 "$lifted cells outside the spine moved to its edge"
 foreach box $strip_keepouts {
   odb::dbBlockage_create $block {*}$box
 }
