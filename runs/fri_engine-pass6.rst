@@ -15,6 +15,8 @@ estimate.
   its tree-stage database, with the scripts of commit ``b3a61d1``.
 * Pass 6 ran the scripts of commit ``b3a61d1`` from synthesis, with the
   rebuilt views.
+* Trial 6b ran the scripts of commit ``fa86c69`` through global route, in a
+  build folder of its own, while pass 6 was in detailed routing.
 
 Cells in the strips
 -------------------
@@ -38,6 +40,28 @@ taps is logged after placement and after the tree::
 
 Placement took about 11 minutes from global placement to the placed design,
 against about 25 in pass 4.
+
+That count was wrong. It took a cell as a port's buffer when any of its nets
+had a port, and the supply nets have ports, so it could not find a cell.
+Counted over signal nets, and over every row outside the spine, pass 6 had
+257 such cells after global placement and 480 after global route. The
+legalizer had put them in the gaps at the west and east ends, a few rows wide
+beside the lanes, the nearest rows to where global placement had left them
+over a lane or in a strip. They were inverters of output paths and the
+repair buffers on their nets, which ran from the spine down the gap and back.
+One ingress path of slot 0 went from its spine-edge buffer at x = 61 um down
+the west gap to y = 8 um and back up to the spine.
+
+Trial 6b moves every cell outside the spine straight to the spine's edge on
+its side before the second legalization (638 cells)::
+
+    [INFO FLW-0957] 638 cells outside the spine moved to its edge
+    [INFO FLW-0956] after global placement: 40 cells outside the spine besides port buffers and taps
+
+After its tree, 45 cells stand within 10 um of the spine's edge, most beyond
+its east end beside the ingress registers of slot 3, and 41 are input
+buffers in the strips that the tree stage's hold repair has put behind a
+hold buffer at their port.
 
 M7 over the lanes
 -----------------
@@ -99,19 +123,23 @@ paths carry no data while ``scan_en`` is 0 (review item R25).
 Results
 -------
 
-=====================================  ===============  ===============
-Stage                                  Trial 6a         Pass 6
-=====================================  ===============  ===============
-Tree stage, setup *est.*               -66.2            -51.2
-Tree stage, hold *est.*                +10.0            +10.0
-Hold buffers at the tree stage         573              788
-Global route, extra iterations         17 (5 again)     5
-Global route, overflow                 0                0
-After global route's repair *est.*     -697.4 (-84.8)   -58.0, 2 endpoints
-=====================================  ===============  ===============
+======================================  ================  ====================  ====================
+Stage                                   Trial 6a          Pass 6                Trial 6b
+======================================  ================  ====================  ====================
+Tree stage, setup *est.*                -66.2             -51.2                 +6.4
+Tree stage, hold *est.*                 +10.0             +10.0                 +9.7
+Hold buffers at the tree stage          573               788                   596
+Global route, extra iterations          17 (5 again)      5                     4
+Global route, overflow                  0                 0                     0
+After global route's repair *est.*      -697.4 (-84.8)    -58.0, 2 endpoints    +5.7, none failing
+======================================  ================  ====================  ====================
 
 Trial 6a's first figure is from its repair, stopped; the one in
-parentheses is from its second global route.
+parentheses is from its second global route. Trial 6b's global route ended
+with M7 9.0% used and 16.5% of all tracks against pass 6's 17.2%, and its
+repair took the worst endpoint from -70.2 ps to +5.7 ps *est.* Pass 6 went on
+to detailed routing before trial 6b had been run; the next pass starts from
+trial 6b's scripts.
 
 Pass 6's congestion map after global route peaks at 98% of the M2 to M7
 tracks in 2 um tiles, at the spine's south edge behind the ingress columns

@@ -40,8 +40,12 @@ R26 and R27). It also rebuilt the lane's timing views, whose output arcs were
 13 to 27 ps late, and cut setup from the scan inputs in the functional mode
 with a structural proof (R24, R25). Pass 6's global route converged with no
 overflow after five extra iterations, at -58.0 ps *est.* on two endpoints
-after its repair, and it is in detailed routing (run record *fri_engine pass
-6*).
+after its repair, and it went on to detailed routing (run record *fri_engine
+pass 6*). While it routed, a corrected count found 480 cells of pass 6 in the
+gaps at the west and east ends, outside the spine; trial 6b moves every cell
+outside the spine to its edge before legalization and reached global route
+with no overflow at +5.7 ps *est.* after its repair, with no endpoint
+failing (scripts of commit `fa86c69`, those now in the repository).
 
 RTL was frozen at commit `2241bee`. Since then the pass-through alone has
 changed (commit `8b845bd`, review item R18), after the top's sign-off found a
@@ -57,7 +61,8 @@ figures from runs fri_engine pass-4 (scripts of commit `562c3bb`, whose stages
 up to detailed route are those of commit `17928bd`) and pass-4b (the ECO
 stage of commit `61379a1` on pass 4's routed database), the pass-5 rows from
 its trials (scripts of commits `b4883a6` to `d68c2bf`, named in its run
-record), the pass-6 rows from its run (scripts of commit `b3a61d1`), and
+record), the pass-6 rows from its run (scripts of commit `b3a61d1`), those of trial
+6b from commit `fa86c69`, and
 the bench, coverage and mutant figures from the CI run of commit `08f99c6`.
 Figures through the macros rest on their typical-only view and are estimates.
 
@@ -91,6 +96,8 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top global route, pass 6 | no overflow | 0 after 5 extra iterations, M7 8.9% used | fri_engine pass 6 |
 | Top setup at SS after global route, pass 6 | slack at least 0 | -58.0 ps *est.*, 2 endpoints (ingress slot 0) | fri_engine pass 6 |
 | Top hold buffers at the tree stage, pass 6 | | 788 (lane views rebuilt) | fri_engine pass 6 |
+| Top setup and hold at SS / FF after the tree, trial 6b | slack at least 0 | +6.4 / +9.7 ps *est.*, 596 hold buffers | fri_engine trial 6b |
+| Top setup at SS after global route, trial 6b | slack at least 0 | +5.7 ps *est.*, no overflow after 4 extra iterations | fri_engine trial 6b |
 | IR drop, model of the grid above M5 | 2.0% | 1.91% / 1.93% with M8 and M9 at 2.0 um *model* (pass 4b: 2.09% / 2.12% at sign-off) | *fri_engine pass 5* record |
 | Top detailed route | no marker | 0 after 7 iterations, 1,438 mm of wire | fri_engine pass-4 |
 | Top setup at SS, routed, extracted | slack at least 0 | -136.2 ps on `out_data` ports, 340 endpoints | fri_engine pass-4 |
