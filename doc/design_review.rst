@@ -323,13 +323,19 @@ top-level testbench, selected with ``+test=`` (for example
      - global route of trial 6a (again) and pass 6, and sign-off's routing check
        on the next final layout (to be run)
    * - R27
-     - Global placement leaves some spine cells over the south lanes, pulled
-       toward the port buffers at the pins. Legalized with the strips open,
-       they went to the strips' rows (118 cells in trial 5f), and their nets
-       ran over a lane and back.
+     - Global placement leaves some spine cells over the lanes and in the
+       strips, pulled toward the port buffers at the pins. The legalizer took
+       them to the nearest rows: the strips' rows in trial 5f (118 cells), and
+       the gaps at the west and east ends once the strips were closed (480
+       cells after pass 6's global route). Their nets ran from the spine over
+       a lane or down a gap and back.
      - medium
      - The port buffers and the spine-edge buffers are legalized first, with
-       every other cell held, and the rest with the strips' keep-outs up. A
-       count after placement and the tree finds no other cell in the strips
-       in trial 6a and pass 6.
-     - the placement and tree stages of trial 6a and pass 6
+       every other cell held. Every other cell outside the spine is then moved
+       straight to the spine's edge and legalized with the strips' keep-outs
+       up. A count after placement and the tree lists the cells outside the
+       spine that are not port buffers: 86 after trial 6b's tree, 45 of them
+       within 10 um of the spine and 41 input buffers behind a hold buffer at
+       their port.
+     - the placement and tree stages of trial 6b, whose tree stage read +6.4
+       ps setup *est.* against pass 6's -51.2 ps
