@@ -144,3 +144,95 @@ trial 6b's scripts.
 Pass 6's congestion map after global route peaks at 98% of the M2 to M7
 tracks in 2 um tiles, at the spine's south edge behind the ingress columns
 (``runs/img/fri_engine_pass6_congestion.png``).
+
+Detailed route, ECO and final
+-----------------------------
+
+Pass 6 was routed from its global route. The detailed router ended with no
+marker after six passes (16,521, 2,790, 2,356, 123, 8, 0) in about two hours
+at 8 threads, with 1,407.7 mm of wire and none on M8 or M9.
+
+On its own extraction the routed top read -77.1 ps setup at SS and -84.5 ps
+hold at FF. The ECO stage took 43 delay buffers out of late clock branches
+(clk_core's mean moved from 581.5 to 576.0 ps at SS, with 204 registers still
+more than 40 ps after it), buffered 184 nets for slew and fanout, resized 70
+cells for setup and added 449 hold buffers. Its route ended with no marker,
+and it left on its own extraction::
+
+    [INFO FLW-0933] ECO exit: setup -55.3 ps, hold -27.0 ps
+
+Sign-off of the pass-6 layout
+-----------------------------
+
+``signoff run`` ran on the pass-6 layout, with a copy of the configuration
+whose files point at pass 6's build folder and without ``--record``; it is a
+trial and its figures are not in runs/signoff.csv. Its timing failures:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.040058 ns, in_data[38] to u_ingress.g_slot[0].slot_data[38]; 3 of 16967 endpoints
+    fail output_setup/func/SS: -0.022379 ns, u_egress.g_out[3].stored[124] to out_data[508]; 9 of 1133
+    fail hold/func/TT: -0.002655 ns, g_lane[5].u_lane/tx_data[47] to u_egress.g_entry[6].g_slot[1].stored[47]; 4
+    fail hold/func/FF: -0.027009 ns, the same path; 220 of 17002 endpoints
+    fail setup/shift/SS: -3.2509 ns, scan_en to u_egress.g_out[1].stored[53]/SE; 2258 of 24910 endpoints
+    fail slew/func/SS: 6041 pins over; worst u_xbar.rx_addr[4]/SE 0.4383 ns (at most 0.32)
+    fail slew/func/TT: 35 pins over; worst _18790_/A 0.4013 ns
+
+Against pass 4b, setup at SS went from -85.6 ps on 178 endpoints to -40.1 ps
+on 3, the outputs from -31.9 to -22.4 ps, and the slew misses at TT from 518
+pins to 35. The worst pins at TT and FF are the output-path inverters that
+pass 6 left in the end gaps (``_18790_``, ``_18779_``), which trial 6b moves
+into the spine.
+
+New misses came with the changes:
+
+* Hold at FF from the lanes' exchange outputs into the egress slots (-27.0
+  ps, 220 endpoints). The rebuilt lane views show these hops as they are,
+  where the old views hid 11 to 13 ps of them.
+* ``scan_en``. With ``scan_en`` free in the shift SDC, its tree missed setup
+  in the shift mode by up to 3.25 ns at SS and its SE pins missed the slew
+  limit at SS (6,041 pins at 0.438 ns). The ECO's slew repair of the tree did
+  not hold at SS. The same run's crossing check read 2,992 functional
+  crossings between the clock ports in the shift mode, and one synchronizer
+  that can glitch, because it took ``scan_en`` as 0 there. The shift SDC holds
+  ``scan_en`` at 1 again since this run; the tree itself needs a planned
+  build like ``out_ready``'s.
+* The crossing check took the ``scan_in`` ports as asynchronous in the
+  functional mode once setup from them was cut (32 crossings into the lanes'
+  scan inputs). The configuration now lists them as a static crossing, with
+  ``check-scan-func`` as its proof; the command prints such an entry as not
+  verified.
+
+Flat timing and checks on the pass-6 layout
+-------------------------------------------
+
+``make check-flat-timing`` on pass 6's and the lane's final layouts failed 14
+items: core skew across the hierarchy 125.8 ps at SS and 101.9 ps at FF
+(limit 100; latest register ``u_egress.g_entry[0].g_slot[3]`` at 597.1 ps,
+earliest a lane register at 471.3 ps), setup -40.06 ps at SS on ``in_data[38]``
+(equal to sign-off's), hold -35.76 ps at FF from ``g_lane[5]`` into
+``u_egress.g_entry[6].g_slot[1]`` (sign-off, through the views: -27.0 ps), and
+in the shift mode the ``scan_en`` tree's -3,250.9 ps. ``make check-scan-func``
+passed (43 ports, 277 repeaters on ``scan_en``'s side) and the chain trace
+passed on all 43 chains.
+
+Pictures
+--------
+
+* ``runs/img/fri_engine_pass6_layout.png``: the final layout, with M7 wires
+  straight over the lanes from the strips to the spine.
+* ``runs/img/fri_engine_pass6_spine_centre.png``: the spine's centre, the
+  exchange register and crossbar.
+* ``runs/img/fri_engine_pass6_south_strip.png``: a south edge strip with its
+  port buffers.
+
+What is open after pass 6
+-------------------------
+
+* The next pass starts from trial 6b's scripts, met at global route.
+* Hold from the lanes into the egress slots at FF, and the core skew across
+  the hierarchy: the egress slot 3 branches arrive latest, and the ECO's
+  removal of delay buffers left 204 registers more than 40 ps after the mean.
+* ``scan_en``'s tree at SS.
+* Setup into ingress slot 0 (-40.1 ps). In pass 6 these paths ran from the
+  spine-edge buffer down the west gap and back, which trial 6b removes.

@@ -7,7 +7,10 @@ placement or global-route estimate, the others from sign-off's extraction.
 Paths through the macros rest on their typical-only view and are estimates
 in every row. For trials 5d to 5f, WNS, TNS and hold are those after the
 tree stage's repair, and a global route that was stopped is marked so under
-overflow. Area is the standard-cell area without fill, taps and macros.
+overflow. For trials 6a and 6b, hold is that after the tree stage; global
+route repairs setup alone. Pass-6's sign-off is a trial run on a copy of the
+configuration pointed at its build folder, not recorded; its hold is at FF
+and its DRC column gives the router's markers only. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
 stock blocks do not break.
 
@@ -43,6 +46,9 @@ fri_engine trial 5d            global route    +5.0 *est.*     0             +10
 fri_engine trial 5e            global route    +0.7 *est.*     0             +10.0 *est.*   stopped   --         --
 fri_engine trial 5f            global route    -62.0 *est.*    -121          +9.9 *est.*    stopped   --         --
 fri_engine trial 5g            placement       --              --            --             --        --         --
+fri_engine trial 6a            global route    -84.8 *est.*    -277          +10.0 *est.*   0         --         --
+fri_engine pass-6              sign-off        -40.1           -107          -27.0          0         0 router   --
+fri_engine trial 6b            global route    +5.7 *est.*     0             +9.7 *est.*    0         --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -51,5 +57,6 @@ slew closed*, the top's in *fri_engine placement with
 the routed lane's views* and *fri_engine pass 2: clock tree with the lanes,
 global route*, *fri_engine passes 3 and 4: ports through the channel mouths,
 routing to GDS* (pass 4b included), *fri_engine pass 5: port strips, scan
-order and the ready tree*, and the cell counts in *First synthesis and the
+order and the ready tree*, *fri_engine pass 6: the strips' legalization and
+M7 over the lanes*, and the cell counts in *First synthesis and the
 lane count*.

@@ -52,6 +52,16 @@ from = ["u_chal.g_entry[*].stored"]
 to = ["u_chal.read_data"]
 reason = "challenge entries, read only once the synchronized write pointer shows them written"
 
+# The functional SDC cuts setup from the scan inputs, which the crossing check
+# then takes as asynchronous. make check-scan-func proves on the final
+# netlists that each reaches only scan flops' SI pins held off by scan_en.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in the functional mode, so the scan inputs reach only SI pins that the flops ignore; setup from them is cut in func.sdc"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -91,9 +91,13 @@ foreach {edge chains} [list $core_edge $core_chains $fabric_edge {40 41} $axi_ed
   shift_budget $edge $outside $inputs $outputs
 }
 
-# scan_en is timed here rather than held, so that its tree and the clock
-# gates' test enables are checked, and OpenSTA passes the clock through the
-# gates. The tester sets it a shift cycle ahead of the first shift edge.
+# scan_en is high for the whole shift. Left free here, it let sign-off's
+# crossing check read the functional paths between the clock ports, which
+# carry separate tester clocks in this mode (2,992 crossings on pass 6). Its
+# own paths, the tree and the clock gates' test enables, are timed by the
+# flat check, which reads this mode with scan_en free. The tester sets it a
+# shift cycle ahead of the first shift edge.
+set_case_analysis 1 [get_ports scan_en]
 shift_budget $core_edge $outside [get_ports scan_en] {}
 
 shift_budget $core_edge $outside \

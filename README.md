@@ -39,13 +39,21 @@ wire that crosses a lane went round it through the channels (review items
 R26 and R27). It also rebuilt the lane's timing views, whose output arcs were
 13 to 27 ps late, and cut setup from the scan inputs in the functional mode
 with a structural proof (R24, R25). Pass 6's global route converged with no
-overflow after five extra iterations, at -58.0 ps *est.* on two endpoints
-after its repair, and it went on to detailed routing (run record *fri_engine
-pass 6*). While it routed, a corrected count found 480 cells of pass 6 in the
-gaps at the west and east ends, outside the spine; trial 6b moves every cell
-outside the spine to its edge before legalization and reached global route
-with no overflow at +5.7 ps *est.* after its repair, with no endpoint
-failing (scripts of commit `fa86c69`, those now in the repository).
+overflow after five extra iterations, and pass 6 went on through detailed
+routing (no marker), the ECO stage and GDS. A trial sign-off of its final
+layout, not recorded, failed on setup at SS (-40.1 ps, 3 endpoints, against
+pass 4b's -85.6 ps on 178), the outputs (-22.4 ps, 9), hold at FF from the
+lanes into the egress slots (-27.0 ps, 220 endpoints, which the rebuilt views
+now show), the `scan_en` tree at SS (slew on 6,041 SE pins, and its shift-mode
+setup with `scan_en` free in the shift SDC), and crossings that the freed
+`scan_en` and the cut `scan_in` setup brought with them; those two are
+settled in the shift SDC and the configuration since (run record *fri_engine
+pass 6*). While pass 6 routed, a corrected count found 480 of its cells in
+the gaps at the west and east ends, outside the spine. Trial 6b moves every
+cell outside the spine to its edge before legalization and reached global
+route with no overflow at +5.7 ps *est.* after its repair, with no endpoint
+failing (scripts of commit `fa86c69`, those now in the repository, apart from
+the shift SDC and the crossing entry, which came after it).
 
 RTL was frozen at commit `2241bee`. Since then the pass-through alone has
 changed (commit `8b845bd`, review item R18), after the top's sign-off found a
@@ -96,6 +104,11 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top global route, pass 6 | no overflow | 0 after 5 extra iterations, M7 8.9% used | fri_engine pass 6 |
 | Top setup at SS after global route, pass 6 | slack at least 0 | -58.0 ps *est.*, 2 endpoints (ingress slot 0) | fri_engine pass 6 |
 | Top hold buffers at the tree stage, pass 6 | | 788 (lane views rebuilt) | fri_engine pass 6 |
+| Top detailed route, pass 6 | no marker | 0 after 6 passes, 1,407.7 mm of wire | fri_engine pass 6 |
+| Top trial sign-off, pass 6: setup at SS | slack at least 0 | -40.1 ps, 3 endpoints (`in_data`); outputs -22.4 ps, 9 | fri_engine pass 6 (not recorded) |
+| Top trial sign-off, pass 6: hold | slack at least 0 | -27.0 ps at FF, 220 endpoints; -2.7 ps at TT, 4 | fri_engine pass 6 (not recorded) |
+| Top trial sign-off, pass 6: slew | limits of Liberty | 6,041 pins at SS (`scan_en` tree), 35 at TT, 32 at FF | fri_engine pass 6 (not recorded) |
+| Flat timing and core skew, pass 6 | slack at least 0, skew at most 100 ps | setup -40.06 ps at SS, hold -35.76 ps at FF; skew 125.80 ps at SS, 101.93 ps at FF | `flat_timing.py`, pass 6 |
 | Top setup and hold at SS / FF after the tree, trial 6b | slack at least 0 | +6.4 / +9.7 ps *est.*, 596 hold buffers | fri_engine trial 6b |
 | Top setup at SS after global route, trial 6b | slack at least 0 | +5.7 ps *est.*, no overflow after 4 extra iterations | fri_engine trial 6b |
 | IR drop, model of the grid above M5 | 2.0% | 1.91% / 1.93% with M8 and M9 at 2.0 um *model* (pass 4b: 2.09% / 2.12% at sign-off) | *fri_engine pass 5* record |
@@ -124,20 +137,20 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Channels between lanes | at most 12 um | 9.996 um | fri_engine placement |
 | Withdrawn 256x128 shape | absent, fails at link | fails at link | `make test-kit` |
 
-![fri_engine final layout](runs/img/fri_engine_route.png)
+![fri_engine final layout, pass 6](runs/img/fri_engine_pass6_layout.png)
 
-*fri_engine's final layout (run fri_engine pass-4b, after its second ECO
-stage), drawn from its DEF with the lanes as their abstract views: four lanes
-north and four south of the spine, the clocks and the challenge handshake in
-the centre channel's mouth, the AXI4-Lite and challenge ports on the north
-edge and the hash ports on the west and east edges. The spine's cells, drawn
-at this scale, fill it.*
+*fri_engine's final layout of run fri_engine pass-6, drawn by `make
+engine-images`: four lanes north and four south of the spine, and the top's
+M7 wires straight over the lanes between the port buffers in the edge strips
+and their buffers at the spine's edge. The spine's cells, drawn at this
+scale, fill it.*
 
-![fri_engine congestion after global route](runs/img/fri_engine_congestion.png)
+![fri_engine congestion after global route, pass 6](runs/img/fri_engine_pass6_congestion.png)
 
 *The spine's congestion from the global route's guides (run fri_engine
-pass-4), in tiles of 2 um across the die's width: white empty, yellow half,
-red full of the M2 to M7 tracks; the peak is 97%.*
+pass-6), in tiles of 2 um across the die's width: white empty, yellow half,
+red full of the M2 to M7 tracks; the peak is 98%, at the spine's south edge
+behind the ingress columns.*
 
 ## Open items
 
@@ -147,9 +160,16 @@ has a fix in the pass-5 scripts, judged so far at placement and the clock
 tree (run record *fri_engine pass 5*), and none has been through detailed
 routing and sign-off yet.
 
-- Pass 6 has not been through detailed routing, the ECO stage and sign-off
-  yet; the figures of the classes below are still pass 4b's unless a line
-  says otherwise.
+- The top is not signed off. signoff/pending holds the rows of pass 4b's
+  recorded run. Pass 6's trial sign-off and flat check (run record
+  *fri_engine pass 6*) leave: hold at FF from the lanes into the egress slots
+  (-27.0 ps, flat -35.8 ps) and the core skew across the hierarchy (125.8 ps
+  at SS and 101.9 ps at FF flat, limit 100), both led by the egress slot 3
+  branches, which arrive latest; the `scan_en` tree at SS, which needs a
+  planned build; setup into ingress slot 0 (-40.1 ps) and at the outputs
+  (-22.4 ps), whose paths trial 6b shortens; and slew at TT and FF on 35
+  pins, the inverters that trial 6b moves out of the end gaps. The next pass
+  starts from trial 6b's scripts.
 
 - Column and edge ports (306 slew pins, setup -85.6 ps into the ingress
   registers, -31.9 ps at the outputs on pass 4b). The core now reaches into
