@@ -178,6 +178,19 @@ trial and its figures are not in runs/signoff.csv. Its timing failures:
     fail slew/func/SS: 6041 pins over; worst u_xbar.rx_addr[4]/SE 0.4383 ns (at most 0.32)
     fail slew/func/TT: 35 pins over; worst _18790_/A 0.4013 ns
 
+The same run failed two more checks::
+
+    fail port_skew/func/SS/clk_core: 0.049872 ns (at most 0.04545), u_ingress.g_slot[2].slot_data[13]/CLK at 0.591, mean 0.5411; 78 of 1095 port registers over
+    fail drop/VDD: 30.907 % (at most 2), 216 mV at port_cross_524 (644.463, 128.79)
+
+VSS's drop passed. The VDD figure stands at one spine-edge buffer in the row
+next to the south lanes, which points to a stretch of that row's VDD rail
+without a via to the grid, rather than to the grid's strength; it was not
+analysed further. Crossings, equivalence, RTL, gate simulation, bench,
+coverage, power, grid, placement, macros, sdc, exceptions and constrained
+passed; DRC, LVS, routing and the remaining project checks had not ended
+when this record was written.
+
 Against pass 4b, setup at SS went from -85.6 ps on 178 endpoints to -40.1 ps
 on 3, the outputs from -31.9 to -22.4 ps, and the slew misses at TT from 518
 pins to 35. The worst pins at TT and FF are the output-path inverters that
@@ -236,3 +249,6 @@ What is open after pass 6
 * ``scan_en``'s tree at SS.
 * Setup into ingress slot 0 (-40.1 ps). In pass 6 these paths ran from the
   spine-edge buffer down the west gap and back, which trial 6b removes.
+* Port skew of clk_core at SS (49.9 ps against 45.5, 78 port registers,
+  ingress slot 2 late).
+* VDD drop of 30.9% at a spine-edge buffer in the row beside the south lanes.

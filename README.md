@@ -108,6 +108,7 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Top trial sign-off, pass 6: setup at SS | slack at least 0 | -40.1 ps, 3 endpoints (`in_data`); outputs -22.4 ps, 9 | fri_engine pass 6 (not recorded) |
 | Top trial sign-off, pass 6: hold | slack at least 0 | -27.0 ps at FF, 220 endpoints; -2.7 ps at TT, 4 | fri_engine pass 6 (not recorded) |
 | Top trial sign-off, pass 6: slew | limits of Liberty | 6,041 pins at SS (`scan_en` tree), 35 at TT, 32 at FF | fri_engine pass 6 (not recorded) |
+| Top trial sign-off, pass 6: port skew and IR | 45.5 ps; 2.0% | clk_core 49.9 ps at SS (78 registers); VDD 30.9% at one point, VSS pass | fri_engine pass 6 (not recorded) |
 | Flat timing and core skew, pass 6 | slack at least 0, skew at most 100 ps | setup -40.06 ps at SS, hold -35.76 ps at FF; skew 125.80 ps at SS, 101.93 ps at FF | `flat_timing.py`, pass 6 |
 | Top setup and hold at SS / FF after the tree, trial 6b | slack at least 0 | +6.4 / +9.7 ps *est.*, 596 hold buffers | fri_engine trial 6b |
 | Top setup at SS after global route, trial 6b | slack at least 0 | +5.7 ps *est.*, no overflow after 4 extra iterations | fri_engine trial 6b |
@@ -167,8 +168,12 @@ routing and sign-off yet.
   at SS and 101.9 ps at FF flat, limit 100), both led by the egress slot 3
   branches, which arrive latest; the `scan_en` tree at SS, which needs a
   planned build; setup into ingress slot 0 (-40.1 ps) and at the outputs
-  (-22.4 ps), whose paths trial 6b shortens; and slew at TT and FF on 35
-  pins, the inverters that trial 6b moves out of the end gaps. The next pass
+  (-22.4 ps), whose paths trial 6b shortens; slew at TT and FF on 35
+  pins, the inverters that trial 6b moves out of the end gaps; clk_core's
+  port skew at SS (49.9 ps against 45.5, 78 ingress registers); and VDD drop
+  of 30.9% at one spine-edge buffer beside the south lanes (VSS passed),
+  which points to a stretch of rail without a via rather than to the grid.
+  DRC and LVS of that run had not ended when this was written. The next pass
   starts from trial 6b's scripts.
 
 - Column and edge ports (306 slew pins, setup -85.6 ps into the ingress
