@@ -250,5 +250,5 @@ What is open after pass 6
 * Setup into ingress slot 0 (-40.1 ps). In pass 6 these paths ran from the
   spine-edge buffer down the west gap and back, which trial 6b removes.
 * Port skew of clk_core at SS (49.9 ps against 45.5, 78 port registers,
-  ingress slot 2 late).
+  the worst in ingress slot 2).
 * VDD drop of 30.9% at a spine-edge buffer in the row beside the south lanes.

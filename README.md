@@ -170,7 +170,7 @@ routing and sign-off yet.
   planned build; setup into ingress slot 0 (-40.1 ps) and at the outputs
   (-22.4 ps), whose paths trial 6b shortens; slew at TT and FF on 35
   pins, the inverters that trial 6b moves out of the end gaps; clk_core's
-  port skew at SS (49.9 ps against 45.5, 78 ingress registers); and VDD drop
+  port skew at SS (49.9 ps against 45.5 on 78 port registers, worst in ingress slot 2); and VDD drop
   of 30.9% at one spine-edge buffer beside the south lanes (VSS passed),
   which points to a stretch of rail without a via rather than to the grid.
   DRC and LVS of that run had not ended when this was written. The next pass
