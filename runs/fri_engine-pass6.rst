@@ -186,10 +186,17 @@ The same run failed two more checks::
 VSS's drop passed. The VDD figure stands at one spine-edge buffer in the row
 next to the south lanes, which points to a stretch of that row's VDD rail
 without a via to the grid, rather than to the grid's strength; it was not
-analysed further. Crossings, equivalence, RTL, gate simulation, bench,
-coverage, power, grid, placement, macros, sdc, exceptions and constrained
-passed; DRC, LVS, routing and the remaining project checks had not ended
-when this record was written.
+analysed further. The run ended in SIGNOFF FAIL with 23 checks passed, DRC
+(3,908 s), LVS, routing, equivalence, RTL, gate simulation, bench, coverage,
+mutants, power, grid, placement, macros, sdc, exceptions, constrained and the
+die-area goal among them. Beside the failures above, levels failed because
+the lane's recorded sign-off predates the pass-through's change in
+``rtl/hash_pipe.sv`` (review item R18), so the lane's sign-off must run again,
+and record failed because the trial has no row in runs/signoff.csv. The
+crossing check of this run failed as described below; with the changes that
+followed it, a run of the crossing, slack, electrical, sdc, exceptions,
+constrained and clocks checks on the same layout passed crossings and no
+longer found the shift-mode setup misses from ``scan_en``.
 
 Against pass 4b, setup at SS went from -85.6 ps on 178 endpoints to -40.1 ps
 on 3, the outputs from -31.9 to -22.4 ps, and the slew misses at TT from 518

@@ -173,8 +173,10 @@ routing and sign-off yet.
   port skew at SS (49.9 ps against 45.5 on 78 port registers, worst in ingress slot 2); and VDD drop
   of 30.9% at one spine-edge buffer beside the south lanes (VSS passed),
   which points to a stretch of rail without a via rather than to the grid.
-  DRC and LVS of that run had not ended when this was written. The next pass
-  starts from trial 6b's scripts.
+  That run passed DRC, LVS, routing and 20 other checks; its levels check
+  failed because the lane's recorded sign-off predates the pass-through's
+  change (R18), so the lane's sign-off must run again. The next pass starts
+  from trial 6b's scripts.
 
 - Column and edge ports (306 slew pins, setup -85.6 ps into the ingress
   registers, -31.9 ps at the outputs on pass 4b). The core now reaches into
