@@ -208,6 +208,11 @@ lane-check: $(LANE)/place.odb
 test-flow-checks: $(LANE)/place_gp.odb
 	tests/flow_checks/run.sh $(CURDIR)/$(LANE)/place_gp.odb $(LANE_ORFS)
 
+# the top ECO's SPEF rewrite for removed clock buffers, on a small file
+.PHONY: test-spef-bypass
+test-spef-bypass:
+	tests/spef_bypass/run.sh
+
 signoff-early-lane: $(LANE)/place.odb
 	signoff run signoff/fri_lane.toml --early $(LANE)/place.odb --out $(LANE)/signoff_early -j $(NUM_CORES)
 
@@ -272,7 +277,7 @@ check-figures: $(LANE)/final.odb $(ENGINE)/final.odb
 test-checks: $(LANE)/final.odb $(ENGINE)/final.odb
 	tests/cases/checks/run.sh $(LANE)/final.odb $(ENGINE)/final.odb
 
-ci: ci-model test-kit ci-flow test-flow-checks check-floorplan-lane ci-early-lane ci-early-engine ci-withdrawn ci-function
+ci: ci-model test-kit test-spef-bypass ci-flow test-flow-checks check-floorplan-lane ci-early-lane ci-early-engine ci-withdrawn ci-function
 
 # hand-off views and the netlist rate check, after CI is set
 include flow/handoff/handoff.mk

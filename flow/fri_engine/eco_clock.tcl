@@ -8,15 +8,25 @@
 #
 # eco_clock reads each clock's register arrivals on the routed database's
 # extracted parasitics. For every register more than late_ps after its
-# clock's mean, it looks up the clock path for the nearest clkbuf_delay_*
-# buffer whose output drives one pin, and takes that buffer out when every
+# clock's mean, it looks up the clock path for the nearest delay buffer whose
+# output drives one pin (clkbuf_delay_* of the balancing, or delaybuf_* that
+# the tree builder puts ahead of a gated branch), and takes that buffer out when every
 # register below it is more than keep_ps after the mean, so that none of them
 # comes out early. It repeats until no register is that late or no such
 # buffer is left. Buffers that feed a lane's clock pin are never taken out,
 # since they set the lanes' clock against the top's (the trunk).
+#
+# The tree builder's own delaybuf_* joined the list after pass 6: at FF the
+# lanes' exchange outputs missed hold into u_egress.g_entry[6].g_slot[1] by
+# 27.0 ps, captured 418.5 ps after the clock port behind three delaybuf_*
+# ahead of the slot's leaf buffer and clock gate (about 67 ps at FF), while
+# the registers of the lanes stand near 310 ps.
 
 set ::eco_clock_late_ps 40.0
 set ::eco_clock_keep_ps 25.0
+# every removed buffer as {buffer A Y input_net output_net}, in order, for
+# spef_bypass.py: the routed parasitics no longer describe the input net
+set ::eco_clock_touched {}
 
 # the register and macro clock pins below a clock net, as iterms
 proc eco_clock_sinks {net} {
@@ -85,6 +95,7 @@ proc eco_clock_bypass {inst} {
         $iterm disconnect
         $iterm connect $in_net
     }
+    lappend ::eco_clock_touched [list [$inst getName] A Y [$in_net getName] [$out_net getName]]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
     set wire [$in_net getWire]
@@ -130,7 +141,8 @@ proc eco_clock {} {
                         break
                     }
                     set up [$driver getInst]
-                    if {[string match clkbuf_delay_* [$up getName]] && [llength [$net getITerms]] == 2} {
+                    if {([string match clkbuf_delay_* [$up getName]] || [string match delaybuf_* [$up getName]])
+                        && [llength [$net getITerms]] == 2} {
                         set chosen $up
                         break
                     }

@@ -16,8 +16,8 @@
 # It sizes up the output buffers that miss a limit, frees scan_en from any
 # case analysis, and runs repair_design on scan_en's tree alone, all other
 # nets kept out. The limits are taken with a margin of 10%,
-# since the new nets' parasitics are estimates until the ECO's route is
-# extracted.
+# since the new nets' parasitics are placement estimates until the ECO's
+# route is extracted.
 #
 # The internal nets are left as they are. A first version repaired them too,
 # with -max_wire_length 60: repair_design put 2,931 buffers on 190 nets, the
@@ -208,9 +208,11 @@ proc eco_electrical {} {
     }
     utl::info FLW 965 "eco_electrical: repair_design on scan_en's [dict size $repair] nets, [llength $kept] other nets kept out"
     set locked [eco_top_unlock]
-    # The new nets have no parasitics until the ECO's route is extracted
-    # (EST-0027: repair_design reads them as wire loads), so fanout and wire
-    # length are bounded as well. scan_en is held constant in every mode that
+    # The nets that the repair makes or changes get placement estimates
+    # (eco_top_repair_parasitics); up to pass 6 they had none (EST-0027: wire
+    # loads), and the tree met the limits only in the repair's own view, 6,041
+    # enables over the slew limit at SS in pass 6's trial sign-off. Fanout and
+    # wire length stay bounded as well. scan_en is held constant in every mode that
     # sign-off times, so its tree's delay does not count.
     set_max_fanout 16 [current_design]
     repair_design -slew_margin $margin -cap_margin $margin -max_wire_length 60 -verbose

@@ -49,6 +49,89 @@ proc eco_top_relock {locked} {
     }
     utl::info FLW 938 "$resized formerly locked cells resized, left free for legalization"
 }
+
+# Hold from the lanes' outputs. The lane's Liberty view keeps only the late
+# arrival of a clocked output, and ASAP7's pins carry capacitance ranges, so
+# at FF the view gives the lane's exchange outputs about 8 to 10 ps more delay
+# than the flat netlist does (8.6 ps on the pass-4b study of tx_data[13]);
+# flat timing read the pass-6 hold miss into the egress slots 8.8 ps worse
+# than sign-off did (-35.8 against -27.0 ps). The hold repair therefore takes
+# the registers that a lane's output reaches with eco_top_lane_hold_extra ps
+# more hold uncertainty than the SDC's, and hands them back to the SDC's
+# after it. A pin's uncertainty replaces its clock's, so the setup value is
+# set again with it: clk_core's 27.3 ps setup and 8 ps hold (func.sdc).
+set ::eco_top_lane_hold_extra 10.0
+set ::eco_top_clk_core_setup 27.3
+set ::eco_top_clk_core_hold 8.0
+proc eco_top_lane_fed_clock_pins {} {
+    # the registers that a lane's output reaches through logic alone, found
+    # in the database: the clock pin of each flip-flop met
+    set block [ord::get_db_block]
+    set queue {}
+    set lanes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fri_lane"} {
+            continue
+        }
+        incr lanes
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    if {$lanes == 0 || ![llength $queue]} {
+        utl::error FLW 943 "eco_top: no lane outputs found"
+    }
+    set seen [dict create]
+    set clock_pins [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] eq "fri_lane"} {
+                continue
+            }
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL"} {
+                if {![string match ICG* [$master getName]]} {
+                    dict set clock_pins [$inst getName] 1
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    set names [dict create]
+    foreach name [dict keys $clock_pins] {
+        regsub -all {\\} $name {} name
+        dict set names $name 1
+    }
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $names [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != [dict size $names]} {
+        utl::error FLW 947 "eco_top: [dict size $names] lane-fed registers in the database, [llength $pins] clock pins found"
+    }
+    return $pins
+}
+
 rename ::repair_timing ::eco_top_repair_timing
 proc ::repair_timing {args} {
     if {"-setup" in $args} {
@@ -58,10 +141,23 @@ proc ::repair_timing {args} {
             }
         }
     }
+    set lane_fed {}
+    if {"-hold" in $args} {
+        set lane_fed [eco_top_lane_fed_clock_pins]
+        set hold [expr {$::eco_top_clk_core_hold + $::eco_top_lane_hold_extra}]
+        set_clock_uncertainty -hold $hold $lane_fed
+        set_clock_uncertainty -setup $::eco_top_clk_core_setup $lane_fed
+        utl::info FLW 944 [format "hold uncertainty %.1f ps at the %d registers that the lanes' outputs reach, worst hold now %.1f ps" \
+            $hold [llength $lane_fed] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    }
     set locked [eco_top_unlock]
     utl::info FLW 937 "repair_timing $args, [expr {[llength $locked] / 2}] locked cells free for it"
     ::eco_top_repair_timing {*}$args
     eco_top_relock $locked
+    if {[llength $lane_fed]} {
+        unset_clock_uncertainty -setup -hold $lane_fed
+        utl::info FLW 945 [format "the SDC's hold uncertainty again, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    }
 }
 
 # Once the incremental global route has started, and ahead of the timing
@@ -80,8 +176,42 @@ proc ::global_route {args} {
     ::eco_top_global_route {*}$args
     if {"-start_incremental" in $args} {
         utl::info FLW 973 "[eco_clock] delay buffers taken out of late clock branches"
+        eco_top_repair_parasitics
         eco_electrical
     }
+}
+
+# Parasitics for the repairs. Read alone, the routed SPEF leaves every net
+# that the ECO changes without a parasitic estimate (EST-0027, wire loads):
+# a net that took a removed delay buffer's loads kept its routed network
+# without the new pins, which then count no wire. On pass 6 the clock gate
+# of u_egress.g_entry[6].g_slot[1] so lost about 50 ps of wire at FF once
+# clkbuf_delay_38 ahead of it was taken out, the hold repair saw its hops
+# met, and sign-off read -27.0 ps on them. A placement estimate of that net
+# was no better (the gate 15.8 ps after its leaf buffer with the SPEF, 14.4
+# with the estimate, 62.4 once routed). Here spef_bypass.py joins each
+# removed buffer's output network onto its input net's, so that the loads
+# keep their routed wire; every net is given a placement estimate and the
+# rewritten SPEF is read over it for each corner, so that the resizer
+# estimates each net that it changes itself.
+proc eco_top_repair_parasitics {} {
+    set results $::env(RESULTS_DIR)
+    set list_file $results/5_4_eco_bypassed.txt
+    set handle [open $list_file w]
+    foreach entry $::eco_clock_touched {
+        puts $handle [join $entry " "]
+    }
+    close $handle
+    set spef $results/5_4_eco_repair.spef
+    exec python3 [file join $::env(ENGINE_ROOT) flow fri_engine spef_bypass.py] \
+        $results/5_4_eco_sdc.spef $spef $list_file >@ stdout 2>@ stderr
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    utl::info FLW 946 [format "repair parasitics: %d removed buffers' nets joined in the SPEF; setup %.1f ps, hold %.1f ps" \
+        [llength $::eco_clock_touched] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 rename ::detailed_route ::eco_top_detailed_route
 proc ::detailed_route {args} {

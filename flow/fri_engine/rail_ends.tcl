@@ -11,6 +11,47 @@
 # the rail of its own net two rows inwards, that rail's via stacks (vias and
 # their small patches) onto the outer rail, and extends each M5 strap over
 # the new stack. It returns the number of stacks added.
+#
+# Since the edge strips got rows (pass 5), the block's outermost rows are the
+# strips' and no longer the spine's. The outer rails are therefore taken at
+# both edges of every band of full-width rows: the south strip, the spine and
+# the north strip. On pass 6 the spine's two outer VDD rails (y 128.79 and
+# 234.63 um) had 22 via shapes against 403 on the rails two rows in, and the
+# trial sign-off read 30.9% of drop on VDD at a cell of the south one.
+
+# {yMin yMax} of every band of rows that cover at least half the core's width
+proc rail_ends_bands {block} {
+    set core [$block getCoreArea]
+    set half [expr {([$core xMax] - [$core xMin]) / 2}]
+    set width [dict create]
+    set top [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict incr width [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+        dict set top [$box yMin] [$box yMax]
+    }
+    set bands {}
+    set low ""
+    set high ""
+    foreach y [lsort -integer [dict keys $width]] {
+        if {[dict get $width $y] < $half} {
+            continue
+        }
+        if {$low ne "" && $y == $high} {
+            set high [dict get $top $y]
+            continue
+        }
+        if {$low ne ""} {
+            lappend bands [list $low $high]
+        }
+        set low $y
+        set high [dict get $top $y]
+    }
+    if {$low ne ""} {
+        lappend bands [list $low $high]
+    }
+    return $bands
+}
 
 proc rail_ends_box_name {box} {
     set via [$box getTechVia]
@@ -27,26 +68,28 @@ proc rail_ends_box_name {box} {
 proc rail_ends_connect {} {
     set block [ord::get_db_block]
     set pitch 0
-    set y_low {}
-    set y_high {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set height [expr {[$box yMax] - [$box yMin]}]
-        if {$pitch == 0} {
-            set pitch $height
-        }
-        if {$y_low eq "" || [$box yMin] < $y_low} {
-            set y_low [$box yMin]
-        }
-        if {$y_high eq "" || [$box yMax] > $y_high} {
-            set y_high [$box yMax]
-        }
+        set pitch [expr {[$box yMax] - [$box yMin]}]
+        break
     }
-    if {$y_low eq ""} {
+    if {$pitch == 0} {
         utl::error FLW 950 "rail_ends: the block has no rows"
     }
+    set bands [rail_ends_bands $block]
+    if {![llength $bands]} {
+        utl::error FLW 953 "rail_ends: no band of full-width rows"
+    }
+    set outers {}
+    set steps {}
+    foreach band $bands {
+        lassign $band low high
+        lappend outers $low $high
+        lappend steps [expr {2 * $pitch}] [expr {-2 * $pitch}]
+    }
+    utl::info FLW 954 "rail_ends: [llength $bands] bands of full-width rows, outer rails at [lmap y $outers {format %.3f [expr {$y / 1000.0}]}] um"
     set added 0
-    foreach outer [list $y_low $y_high] step [list [expr {2 * $pitch}] [expr {-2 * $pitch}]] {
+    foreach outer $outers step $steps {
         set inner [expr {$outer + $step}]
         foreach net_name {VDD VSS} {
             set net [$block findNet $net_name]
