@@ -81,7 +81,7 @@ proc eco_top_lane_fed_clock_pins {} {
         }
     }
     if {$lanes == 0 || ![llength $queue]} {
-        utl::error FLW 943 "eco_top: no lane outputs found"
+        utl::error FLW 1040 "eco_top: no lane outputs found"
     }
     set seen [dict create]
     set clock_pins [dict create]
@@ -127,7 +127,7 @@ proc eco_top_lane_fed_clock_pins {} {
         }
     }
     if {[llength $pins] != [dict size $names]} {
-        utl::error FLW 947 "eco_top: [dict size $names] lane-fed registers in the database, [llength $pins] clock pins found"
+        utl::error FLW 1044 "eco_top: [dict size $names] lane-fed registers in the database, [llength $pins] clock pins found"
     }
     return $pins
 }
@@ -147,7 +147,7 @@ proc ::repair_timing {args} {
         set hold [expr {$::eco_top_clk_core_hold + $::eco_top_lane_hold_extra}]
         set_clock_uncertainty -hold $hold $lane_fed
         set_clock_uncertainty -setup $::eco_top_clk_core_setup $lane_fed
-        utl::info FLW 944 [format "hold uncertainty %.1f ps at the %d registers that the lanes' outputs reach, worst hold now %.1f ps" \
+        utl::info FLW 1041 [format "hold uncertainty %.1f ps at the %d registers that the lanes' outputs reach, worst hold now %.1f ps" \
             $hold [llength $lane_fed] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     }
     set locked [eco_top_unlock]
@@ -156,7 +156,7 @@ proc ::repair_timing {args} {
     eco_top_relock $locked
     if {[llength $lane_fed]} {
         unset_clock_uncertainty -setup -hold $lane_fed
-        utl::info FLW 945 [format "the SDC's hold uncertainty again, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        utl::info FLW 1042 [format "the SDC's hold uncertainty again, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     }
 }
 
@@ -209,7 +209,7 @@ proc eco_top_repair_parasitics {} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
-    utl::info FLW 946 [format "repair parasitics: %d removed buffers' nets joined in the SPEF; setup %.1f ps, hold %.1f ps" \
+    utl::info FLW 1043 [format "repair parasitics: %d removed buffers' nets joined in the SPEF; setup %.1f ps, hold %.1f ps" \
         [llength $::eco_clock_touched] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

@@ -78,7 +78,7 @@ proc rail_ends_connect {} {
     }
     set bands [rail_ends_bands $block]
     if {![llength $bands]} {
-        utl::error FLW 953 "rail_ends: no band of full-width rows"
+        utl::error FLW 1045 "rail_ends: no band of full-width rows"
     }
     set outers {}
     set steps {}
@@ -87,7 +87,7 @@ proc rail_ends_connect {} {
         lappend outers $low $high
         lappend steps [expr {2 * $pitch}] [expr {-2 * $pitch}]
     }
-    utl::info FLW 954 "rail_ends: [llength $bands] bands of full-width rows, outer rails at [lmap y $outers {format %.3f [expr {$y / 1000.0}]}] um"
+    utl::info FLW 1046 "rail_ends: [llength $bands] bands of full-width rows, outer rails at [lmap y $outers {format %.3f [expr {$y / 1000.0}]}] um"
     set added 0
     foreach outer $outers step $steps {
         set inner [expr {$outer + $step}]

@@ -24,6 +24,30 @@ set_clock_latency -source 0 [all_clocks]
 # then adds its own load delay, so the load was counted twice (13 ps on every
 # output arc at FF, 27 ps at SS).
 write_timing_model -library_name fri_lane_$view_corner $views/fri_lane_$view_corner.lib
+
+# write_timing_model gives the inputs no slew limit and scalar check arcs,
+# so at the top a lane input could be driven with any slew while the view's
+# arcs stay those of the BUFx4 driver in views.sdc: on pass 6 a top buffer
+# drove g_lane[4].u_lane/rx_addr[8] through 74 fF at 714 ps (SS), which
+# neither level's sign-off saw. Every input pin gets the project's slew
+# limit of 320 ps, so that the top's repair and sign-off hold it there.
+set view_input_max_transition 320.0
+set lib_file $views/fri_lane_$view_corner.lib
+set handle [open $lib_file]
+set text [read $handle]
+close $handle
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    utl::error FLW 1030 "the view's time unit is not 1ps, so the input slew limit would be wrong"
+}
+set limited [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text \
+    "\\1\n\\2max_transition : $view_input_max_transition;" text]
+if {$limited == 0} {
+    utl::error FLW 1031 "no input pin found in $lib_file"
+}
+set handle [open $lib_file w]
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 1032 "$limited input pins of the view limited to $view_input_max_transition ps of slew"
 report_checks -path_delay min_max -format end
 
 # mean clock arrival at the lane's registers, which the top's tree matches
