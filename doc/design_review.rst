@@ -339,3 +339,57 @@ top-level testbench, selected with ``+test=`` (for example
        their port.
      - the placement and tree stages of trial 6b, whose tree stage read +6.4
        ps setup *est.* against pass 6's -51.2 ps
+   * - R28
+     - The top's ECO repaired hold on parasitics that did not describe the
+       nets it had changed. It takes delay buffers out of late clock branches
+       before its repair; the routed SPEF then held the buffer's input net
+       without the new loads, which counted no wire, and every net that the
+       repair itself made or changed had no estimate at all (EST-0027). On pass
+       6 the clock gate of ``u_egress.g_entry[6].g_slot[1]`` came 15.8 ps
+       after its leaf buffer in the repair's view and 62.4 ps once routed:
+       the repair ended at +5.0 ps of hold, sign-off read -27.0 ps at FF on
+       220 endpoints, and the ``scan_en`` tree met the slew limit in the
+       repair's view alone (6,041 enables over it at SS).
+     - high
+     - ``spef_bypass.py`` joins each removed buffer's output network onto its
+       input net's at one node, so that the loads keep their routed wire. The
+       ECO gives every net a placement estimate and reads the rewritten SPEF
+       over it, so that the resizer estimates each net that it changes. On
+       pass 6's ECO entry the gate's capture read 362.7 ps at FF with two
+       buffers taken out, against 299.8 ps on the bare SPEF and 371.2 ps with
+       both in place. A placement estimate of the changed net alone was no
+       better than the bare SPEF (14.4 ps from leaf buffer to gate).
+     - ``make test-spef-bypass``; pass 7's ECO stage and sign-off
+   * - R29
+     - A lane's Liberty view keeps only the late arrival of each clocked
+       output, so at FF the top sees the lanes' exchange outputs about 8 to 10
+       ps later than the flat netlist does (R24), and the flat check read pass
+       6's hold miss into the egress slots 8.8 ps worse than sign-off.
+     - medium
+     - The ECO's hold repair gives the registers that a lane's output reaches
+       through logic (4,132 on pass 6) 10 ps more hold uncertainty than the
+       SDC's, and hands them back to the SDC's after it. Sign-off and the
+       flat check keep the SDC's.
+     - pass 7's sign-off hold at FF and ``make check-flat-timing``
+   * - R30
+     - Pass 6's trial sign-off read 30.9% of VDD drop at a buffer on the
+       spine's south edge. Since the strips got rows, the block's outermost
+       rows are the strips', and the ECO step that gives the spine's outer
+       rails their vias (since pass 4b) looked only there: the spine's two outer VDD rails had
+       29 via shapes against 537 on the rails two rows in.
+     - high
+     - ``rail_ends.tcl`` takes the outer rails of every band of full-width
+       rows (the south strip, the spine and the north strip). On pass 6's
+       final database it copies 134 via stacks onto each of the two rails.
+     - sign-off's ir check on pass 7
+   * - R31
+     - The lane's views give its inputs no slew limit and scalar check arcs.
+       On pass 6 a top buffer drove ``g_lane[4].u_lane/rx_addr[8]`` through
+       74 fF at 714 ps at SS: the lane's arcs assume views.sdc's BUFx4 driver,
+       and neither level's sign-off looks at that pin's slew.
+     - medium
+     - The views give every input pin the project's 320 ps slew limit, so
+       that the top's placement repair buffers such nets and sign-off's
+       electrical check reads them.
+     - the next full pass of the top; pass 7 was placed with the views
+       before the change
