@@ -165,6 +165,7 @@ proc ::repair_timing {args} {
 # and capacitance repair (eco_electrical.tcl). The spine's outer rails get
 # their vias (rail_ends.tcl) ahead of the detailed route.
 source [file join $::env(ENGINE_ROOT) flow fri_engine eco_clock.tcl]
+source [file join $::env(ENGINE_ROOT) flow fri_engine eco_lanes.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine eco_electrical.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine rail_ends.tcl]
 source [file join $::env(ENGINE_ROOT) flow fri_engine routing_layers.tcl]
@@ -176,6 +177,7 @@ proc ::global_route {args} {
     ::eco_top_global_route {*}$args
     if {"-start_incremental" in $args} {
         utl::info FLW 973 "[eco_clock] delay buffers taken out of late clock branches"
+        utl::info FLW 1056 "[eco_lanes_balance] delay buffers put ahead of the lanes' clock feeds"
         eco_top_repair_parasitics
         eco_electrical
     }
@@ -198,7 +200,7 @@ proc eco_top_repair_parasitics {} {
     set results $::env(RESULTS_DIR)
     set list_file $results/5_4_eco_bypassed.txt
     set handle [open $list_file w]
-    foreach entry $::eco_clock_touched {
+    foreach entry [concat $::eco_clock_touched $::eco_lanes_repins] {
         puts $handle [join $entry " "]
     }
     close $handle
@@ -209,9 +211,14 @@ proc eco_top_repair_parasitics {} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
-    utl::info FLW 1043 [format "repair parasitics: %d removed buffers' nets joined in the SPEF; setup %.1f ps, hold %.1f ps" \
-        [llength $::eco_clock_touched] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    utl::info FLW 1043 [format "repair parasitics: %d removed buffers' nets joined and %d lane feeds moved in the SPEF; setup %.1f ps, hold %.1f ps" \
+        [llength $::eco_clock_touched] [llength $::eco_lanes_repins] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set latency [expr {[eco_lanes_latency] * $::eco_lanes_late_derate}]
+    foreach pin [get_pins {g_lane*/clk_core}] {
+        utl::info FLW 1057 [format "%s at %.1f ps, registers near %.1f (SS, late)" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $latency}]]
+    }
 }
 rename ::detailed_route ::eco_top_detailed_route
 proc ::detailed_route {args} {

@@ -112,7 +112,7 @@ $(ENGINE)/route.odb: $(ENGINE)/route.hash
 # setup without buffer removal, and gives the spine's outer rails their vias
 # (rail_ends.tcl).
 ENGINE_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.tcl $(addprefix flow/fri_engine/,eco_sdc.tcl eco_top.tcl \
-	eco_clock.tcl eco_electrical.tcl rail_ends.tcl routing_layers.tcl spef_bypass.py)
+	eco_clock.tcl eco_lanes.tcl eco_electrical.tcl rail_ends.tcl routing_layers.tcl spef_bypass.py)
 
 $(ENGINE)/eco.hash: FORCE $(ENGINE)/route.odb
 	@$(HASH) $@ $(ENGINE)/route.odb $(ENGINE_ECO_SCRIPTS) $(ENGINE_INPUTS)

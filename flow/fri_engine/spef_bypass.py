@@ -16,10 +16,17 @@ capacitances of other nets that named them too), and the input net's total
 capacitance becomes the sum of both. The buffer's own delay is gone, its pin
 capacitance too.
 
+A line "repin NET INSTANCE PIN NEW_INSTANCE NEW_PIN" moves one load of NET
+onto a new cell that stands where the old load's pin was: the ECO puts delay
+buffers ahead of the lanes' clock feed buffers, and the feed's input net keeps
+its routed wire to the first new buffer. The node and the connection are
+renamed; the new cell's name is written as it is.
+
 usage: spef_bypass.py SPEF_IN SPEF_OUT BYPASS_LIST
 BYPASS_LIST: one line per buffer, "buffer input_pin output_pin input_net
-output_net", with names as the database gives them. A name that the SPEF does
-not hold, or a net section that does not name the buffer's pin, fails.
+output_net", or a repin line, applied in order, with names as the database
+gives them. A name that the SPEF does not hold, or a net section that does not
+name the pin, fails.
 """
 import re
 import sys
@@ -93,7 +100,21 @@ def main():
     count = 0
     with open(bypass_list) as handle:
         entries = [line.split() for line in handle if line.strip()]
+    repinned = 0
     for entry in entries:
+        if len(entry) == 6 and entry[0] == "repin":
+            _, net, inst, pin, new_inst, new_pin = entry
+            k_net, k_inst = key_of(net), key_of(inst)
+            if k_net not in nets:
+                sys.exit(f"spef_bypass: no section for {net}")
+            old_node, new_node = f"{k_inst}:{pin}", f"{bare(new_inst)}:{new_pin}"
+            block = nets[k_net]
+            if not any(line.startswith("*I ") and line.split()[1] == old_node for line in block):
+                sys.exit(f"spef_bypass: {net} does not name {inst}/{pin}")
+            pattern = re.compile(r"(?<!\S)" + re.escape(old_node) + r"(?!\S)")
+            nets[k_net] = [pattern.sub(new_node, line) for line in block]
+            repinned += 1
+            continue
         if len(entry) != 5:
             sys.exit(f"spef_bypass: bad line {' '.join(entry)}")
         buffer, pin_in, pin_out, net_in, net_out = entry
@@ -155,7 +176,7 @@ def main():
         for key in order:
             dst.write("\n".join(nets[key]))
             dst.write("\n\n")
-    print(f"spef_bypass: {count} buffers bypassed")
+    print(f"spef_bypass: {count} buffers bypassed, {repinned} pins moved")
 
 
 if __name__ == "__main__":

@@ -109,6 +109,20 @@ if fail:
 print("spef_bypass test: joined network checked")
 PY
 
+# a repin moves the load x/A of n_in onto a new cell nb/A, nothing else
+echo "repin n_in x A nb A" > "$work/repin"
+python3 "$script" "$work/in.spef" "$work/repin.spef" "$work/repin"
+if ! grep -q '^\*I nb:A I ' "$work/repin.spef" || ! grep -q '^4 \*1:1 nb:A 7$' "$work/repin.spef" \
+    || grep -q '\*6:A' "$work/repin.spef" || ! grep -q '^\*D_NET \*2 ' "$work/repin.spef"; then
+    echo "spef_bypass test: FAIL, the repin did not move x/A alone"
+    exit 1
+fi
+echo "repin n_in y A nb A" > "$work/repin_bad"
+if python3 "$script" "$work/in.spef" "$work/repin_bad.spef" "$work/repin_bad" 2>/dev/null; then
+    echo "spef_bypass test: FAIL, a repin of a pin that the net does not name was accepted"
+    exit 1
+fi
+
 echo "nobuf A Y n_in n_out" > "$work/bad"
 if python3 "$script" "$work/in.spef" "$work/bad.spef" "$work/bad" 2>/dev/null; then
     echo "spef_bypass test: FAIL, a buffer that the SPEF does not hold was accepted"
