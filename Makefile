@@ -6,6 +6,8 @@ NUM_CORES ?= 8
 
 # threads for sign-off runs, which are not a stage's input
 SIGNOFF_CORES ?= 4
+# the top's sign-off runs alone, and its DRC windows take most of it
+ENGINE_SIGNOFF_CORES ?= 12
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -251,9 +253,19 @@ ci-early-engine: $(CI)/fri_engine_synth/synth.v
 CHECKS := build/checks
 .PHONY: signoff signoff-runs own-checks check-flat-timing check-figures test-checks lane-netsim lane-netsim-broken
 
+# The lane's sign-off run goes beside the top's flow, which needs only the
+# lane's views; its output follows once the top's final stage has ended. A
+# failed lane run lets the top's run go on and fails the target at the end; a
+# failed top flow stops it.
 signoff:
-	$(MAKE) lane-final lane-views engine-final
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) lane-final lane-views
+	status=0; \
+	( $(MAKE) --no-print-directory lane-signoff > $(LANE)/signoff_make.log 2>&1; echo $$? > $(LANE)/signoff_make.rc ) & \
+	lane=$$!; \
+	final=0; $(MAKE) engine-final || final=1; \
+	wait $$lane; cat $(LANE)/signoff_make.log; test "$$(cat $(LANE)/signoff_make.rc)" = 0 || status=1; \
+	test $$final = 0 || exit 1; \
+	$(MAKE) engine-signoff || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-runs:
 	$(MAKE) -k lane-signoff engine-signoff

@@ -195,7 +195,7 @@ $(ENGINE)/signoff.hash: FORCE $(ENGINE)/final.odb signoff/fri_engine.power.toml
 		$(ENGINE_SIGNOFF_INPUTS)
 
 $(ENGINE)/signoff.done: $(ENGINE)/signoff.hash
-	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(SIGNOFF_CORES) --record
+	signoff run signoff/fri_engine.toml --out $(ENGINE)/signoff -j $(ENGINE_SIGNOFF_CORES) --record
 	cp $< $@
 
 engine-signoff: $(ENGINE)/signoff.done
