@@ -220,11 +220,52 @@ proc eco_top_repair_parasitics {} {
             [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $latency}]]
     }
 }
+# The ECO's detailed route can stop with DRT-1231 (a pin without an access
+# point) on a net that the ECO did not touch, when a worker rips it up: pass
+# 7's stopped so in its third pass, at u_egress.g_entry[2].g_slot[3].
+# stored[18]/D, after 70 minutes. The route is then run again with the wires
+# of every signal net on that pin's cell destroyed as well, at most
+# eco_top_route_attempts times in all. The router's log is read for the pin,
+# since the error itself carries only its number.
+set ::eco_top_route_attempts 3
 rename ::detailed_route ::eco_top_detailed_route
 proc ::detailed_route {args} {
     routing_layers_detailed
     utl::info FLW 952 "[rail_ends_connect] via stacks added on the spine's outer rails"
-    ::eco_top_detailed_route {*}$args
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $::eco_top_route_attempts} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {::eco_top_detailed_route {*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$message ne "DRT-1231" || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+            error $message
+        }
+        set inst [eco_clock_find_inst $block $inst_name]
+        if {$inst eq "NULL"} {
+            regsub -all {\\} $inst_name {} bare
+            set inst [eco_clock_find_inst $block $bare]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 1047 "eco_top: DRT-1231 names $inst_name, which the database does not hold"
+        }
+        set destroyed 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        utl::warn FLW 1048 "eco_top: route attempt $attempt stopped at $inst_name/$pin_name without an access point; $destroyed signal nets of that cell routed again"
+    }
+    utl::error FLW 1049 "eco_top: the ECO's route stopped on pins without access points $::eco_top_route_attempts times"
 }
 
 # The common script extracts parasitics in its own session before the repair,
