@@ -10,7 +10,8 @@ tree stage's repair, and a global route that was stopped is marked so under
 overflow. For trials 6a and 6b, hold is that after the tree stage; global
 route repairs setup alone. Pass-6's sign-off is a trial run on a copy of the
 configuration pointed at its build folder, not recorded; its hold is at FF
-and its DRC column gives the router's markers only. Area is the standard-cell area without fill, taps and macros.
+and its DRC column gives the router's markers only. Pass 7 continues trial
+6b's build folder; trial 7b ran on 7 threads. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
 stock blocks do not break.
 
@@ -49,6 +50,8 @@ fri_engine trial 5g            placement       --              --            -- 
 fri_engine trial 6a            global route    -84.8 *est.*    -277          +10.0 *est.*   0         --         --
 fri_engine pass-6              sign-off        -40.1           -107          -27.0          0         0 router   --
 fri_engine trial 6b            global route    +5.7 *est.*     0             +9.7 *est.*    0         --         --
+fri_engine pass-7 (route)      detailed route  --              --            --             0         0 router   --
+fri_engine trial 7b            global route    +5.3 *est.*     0             +10.0 *est.*   0         --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -58,5 +61,6 @@ the routed lane's views* and *fri_engine pass 2: clock tree with the lanes,
 global route*, *fri_engine passes 3 and 4: ports through the channel mouths,
 routing to GDS* (pass 4b included), *fri_engine pass 5: port strips, scan
 order and the ready tree*, *fri_engine pass 6: the strips' legalization and
-M7 over the lanes*, and the cell counts in *First synthesis and the
+M7 over the lanes*, *fri_engine pass 7: the ECO's view of what it changes,
+and the lanes' clock*, and the cell counts in *First synthesis and the
 lane count*.

@@ -16,44 +16,39 @@ multiplier in the band between them.*
 **Status.** fri_lane is signed off: `signoff run signoff/fri_lane.toml` ends in
 SIGNOFF PASS. The lane was rebuilt from an empty build folder by `make
 signoff` at commit `2e18fa3` and gave the pass-5 figures again, to the last
-digit in runs/signoff.csv. The top, fri_engine, is not signed off. Its last
-final layout is that of run fri_engine pass-4b (scripts of commit `61379a1`),
-and the top's figures below are that layout's unless a row names pass 5.
-`signoff run --record` on it ended in SIGNOFF FAIL with 25 checks passed (drc
-and LVS among them); what failed is listed in signoff/pending with its figure
-and cause: slew on 648 pins, setup at SS (-85.6 ps) and at the outputs (-31.9
-ps), setup at TT (-6.3 ps), and drop at points inside two lanes (2.09% and
-2.12% against 2%). The project's flat timing fails, and so does its IR sum on
-VSS (2.516% against 2.5%).
+digit in runs/signoff.csv; its sign-off ran again at commit `102fb25` on the
+same layout, after the pass-through's change, and passed with the same
+figures (not recorded). The top, fri_engine, is not signed off, and the clean
+`make signoff` from an empty build folder, from which its sign-off must come,
+has not been run. Its last
+recorded sign-off is that of run fri_engine pass-4b (scripts of commit
+`61379a1`): SIGNOFF FAIL with 25 checks passed (drc and LVS among them); what
+failed is listed in signoff/pending with its figure and cause.
 
-The scripts now in the repository are those of the top's pass 6. Pass 5 took
-on the classes above one by one: rows in the edge strips in front of the
-lanes for the port buffers, a second buffer across the lane at the spine's
-edge, a planned tree for `out_ready`, clock-gate enables from registers in
-the pass-through, the scan chains stitched again in the clock tree's order,
-`scan_en` buffered at placement, M8/M9 straps at their maximum width, and the
-edge pins clear of the M7 straps. Its global route did not converge. Pass 6
-found two causes and fixed both: legalization had put spine cells into the
-strips, and the global router took M7 over the lanes as blocked, so every
-wire that crosses a lane went round it through the channels (review items
-R26 and R27). It also rebuilt the lane's timing views, whose output arcs were
-13 to 27 ps late, and cut setup from the scan inputs in the functional mode
-with a structural proof (R24, R25). Pass 6's global route converged with no
-overflow after five extra iterations, and pass 6 went on through detailed
-routing (no marker), the ECO stage and GDS. A trial sign-off of its final
-layout, not recorded, failed on setup at SS (-40.1 ps, 3 endpoints, against
-pass 4b's -85.6 ps on 178), the outputs (-22.4 ps, 9), hold at FF from the
-lanes into the egress slots (-27.0 ps, 220 endpoints, which the rebuilt views
-now show), the `scan_en` tree at SS (slew on 6,041 SE pins, and its shift-mode
-setup with `scan_en` free in the shift SDC), and crossings that the freed
-`scan_en` and the cut `scan_in` setup brought with them; those two are
-settled in the shift SDC and the configuration since (run record *fri_engine
-pass 6*). While pass 6 routed, a corrected count found 480 of its cells in
-the gaps at the west and east ends, outside the spine. Trial 6b moves every
-cell outside the spine to its edge before legalization and reached global
-route with no overflow at +5.7 ps *est.* after its repair, with no endpoint
-failing (scripts of commit `fa86c69`, those now in the repository, apart from
-the shift SDC and the crossing entry, which came after it).
+Passes 5 and 6 moved the port buffers into rows in the edge strips, planned
+the `out_ready` tree, took the clock-gate enables off the ports, stitched the
+scan chains in the tree's order, widened M8/M9, and found why the global
+route did not converge (the router took M7 over the lanes as blocked, and
+legalization put spine cells into the strips and end gaps; review items R26
+and R27). A trial sign-off of pass 6's final layout (not recorded) failed on
+setup at SS (-40.1 ps on 3 endpoints, against pass 4b's -85.6 ps on 178), the
+outputs (-22.4 ps), hold at FF from the lanes into the egress slots (-27.0
+ps), slew on the `scan_en` tree at SS, clk_core's port skew at SS (49.9 ps
+against 45.5) and VDD drop at one point (30.9%); it passed DRC, LVS, routing
+and 20 other checks (run record *fri_engine pass 6*).
+
+Pass 7 traced those misses on pass 6's own databases to the ECO stage and the
+lanes' clock (run record *fri_engine pass 7*, review items R28 to R31): the
+ECO repaired hold on a SPEF that no longer described the nets it had changed,
+the routed trunk put the lanes' registers 46 to 64 ps before the top's mean
+at SS, the spine's outer VDD rails had lost their extra vias when the strips
+got rows, and the lanes' views carried no input slew limit (151 lane inputs
+over 320 ps in pass 7's global route). Each has a fix in the scripts of
+commit `2be9942`. Pass 7 continued trial 6b's build folder: detailed
+route without a marker, then the ECO stage with these fixes, whose repair
+ended at +2.7 ps setup and +5.0 ps hold in its own view (on the rewritten
+SPEF) and whose route stopped once with DRT-1231 before the retry was
+written; the stage was run again with it.
 
 RTL was frozen at commit `2241bee`. Since then the pass-through alone has
 changed (commit `8b845bd`, review item R18), after the top's sign-off found a
@@ -70,7 +65,9 @@ up to detailed route are those of commit `17928bd`) and pass-4b (the ECO
 stage of commit `61379a1` on pass 4's routed database), the pass-5 rows from
 its trials (scripts of commits `b4883a6` to `d68c2bf`, named in its run
 record), the pass-6 rows from its run (scripts of commit `b3a61d1`), those of trial
-6b from commit `fa86c69`, and
+6b from commit `fa86c69`, the pass-7 rows from its run (trial 6b's build
+folder through global route, then the ECO stage of commit `2be9942`), those
+of trial 7b from commit `bc4ab49` (7 threads), and
 the bench, coverage and mutant figures from the CI run of commit `08f99c6`.
 Figures through the macros rest on their typical-only view and are estimates.
 
@@ -112,6 +109,12 @@ Figures through the macros rest on their typical-only view and are estimates.
 | Flat timing and core skew, pass 6 | slack at least 0, skew at most 100 ps | setup -40.06 ps at SS, hold -35.76 ps at FF; skew 125.80 ps at SS, 101.93 ps at FF | `flat_timing.py`, pass 6 |
 | Top setup and hold at SS / FF after the tree, trial 6b | slack at least 0 | +6.4 / +9.7 ps *est.*, 596 hold buffers | fri_engine trial 6b |
 | Top setup at SS after global route, trial 6b | slack at least 0 | +5.7 ps *est.*, no overflow after 4 extra iterations | fri_engine trial 6b |
+| Top detailed route, pass 7 | no marker | 0 after 7 passes, 1,350.5 mm of wire | fri_engine pass 7 |
+| Top ECO repair, pass 7, its own view | slack at least 0 | setup +2.7 ps, hold +5.0 ps (353 hold buffers); entry -34.2 / -74.2 ps | fri_engine pass 7 |
+| Lanes' registers against the top's clk_core mean at SS, pass 7 ECO | | 514-534 ps before the lane-feed delay, 541-556 ps after, top 573.5 ps (late) | fri_engine pass 7 |
+| Lane inputs over 320 ps at global route, placement estimate | none | 151 in pass 7 (views without the limit), 0 in trial 7b | fri_engine pass 7, trial 7b |
+| Top setup and hold at SS / FF after the tree, trial 7b | slack at least 0 | +5.4 / +10.0 ps *est.* | fri_engine trial 7b |
+| Top setup at SS after global route, trial 7b | slack at least 0 | +5.3 ps *est.*, no overflow after 5 extra iterations | fri_engine trial 7b |
 | IR drop, model of the grid above M5 | 2.0% | 1.91% / 1.93% with M8 and M9 at 2.0 um *model* (pass 4b: 2.09% / 2.12% at sign-off) | *fri_engine pass 5* record |
 | Top detailed route | no marker | 0 after 7 iterations, 1,438 mm of wire | fri_engine pass-4 |
 | Top setup at SS, routed, extracted | slack at least 0 | -136.2 ps on `out_data` ports, 340 endpoints | fri_engine pass-4 |
@@ -156,27 +159,34 @@ behind the ingress columns.*
 ## Open items
 
 The pending rows in signoff/pending come from the top's sign-off run on its
-pass-4b final layout; the lane's run passes and has none. Each class below
-has a fix in the pass-5 scripts, judged so far at placement and the clock
-tree (run record *fri_engine pass 5*), and none has been through detailed
-routing and sign-off yet.
+pass-4b final layout; the lane's run passes and has none. The classes below
+each have a fix in the scripts; pass 6's final layout went through a trial
+sign-off with them (not recorded), and pass 7 changes the ECO stage.
 
 - The top is not signed off. signoff/pending holds the rows of pass 4b's
   recorded run. Pass 6's trial sign-off and flat check (run record
-  *fri_engine pass 6*) leave: hold at FF from the lanes into the egress slots
+  *fri_engine pass 6*) left: hold at FF from the lanes into the egress slots
   (-27.0 ps, flat -35.8 ps) and the core skew across the hierarchy (125.8 ps
-  at SS and 101.9 ps at FF flat, limit 100), both led by the egress slot 3
-  branches, which arrive latest; the `scan_en` tree at SS, which needs a
-  planned build; setup into ingress slot 0 (-40.1 ps) and at the outputs
-  (-22.4 ps), whose paths trial 6b shortens; slew at TT and FF on 35
-  pins, the inverters that trial 6b moves out of the end gaps; clk_core's
-  port skew at SS (49.9 ps against 45.5 on 78 port registers, worst in ingress slot 2); and VDD drop
-  of 30.9% at one spine-edge buffer beside the south lanes (VSS passed),
-  which points to a stretch of rail without a via rather than to the grid.
-  That run passed DRC, LVS, routing and 20 other checks; its levels check
-  failed because the lane's recorded sign-off predates the pass-through's
-  change (R18), so the lane's sign-off must run again. The next pass starts
-  from trial 6b's scripts.
+  at SS, 101.9 ps at FF, flat), both from the lanes' early clock and the
+  ECO's view of the nets it changed (R28, R29); the `scan_en` tree's slew at
+  SS (R28); setup into ingress slot 0 (-40.1 ps) and at the outputs (-22.4
+  ps); slew on 35 pins at TT; clk_core's port skew at SS (49.9 ps against
+  45.5 ps, worst in ingress slot 2); and VDD drop at the spine's south edge
+  (30.9%, R30). Pass 7 has fixes for the first four in its ECO stage, and
+  none specific to the port skew or to the ingress and output setup beyond
+  trial 6b's placement.
+- The clean `make signoff` from an empty build folder has not been run. At 8
+  threads it takes about six hours (the lane to its views about 40 minutes,
+  the top's flow about 4 h 20 min on pass 6, the sign-off runs about 1 h 20
+  min); `make signoff` now runs the lane's sign-off beside the top's flow and
+  the top's sign-off on 12 cores (`ENGINE_SIGNOFF_CORES`).
+- The lanes' views now give every input a 320 ps slew limit (R31). Trial 7b
+  shows the placement stage buffering those nets (no lane input over 320 ps
+  at global route, on a placement estimate); no routed layout has been made
+  with the new views, and the lanes' outputs still carry no capacitance
+  limit in the views.
+- The ECO's route retry after DRT-1231 (a pin without an access point) is in
+  the scripts; whether a retried route ends clean has not been seen.
 
 - Column and edge ports (306 slew pins, setup -85.6 ps into the ingress
   registers, -31.9 ps at the outputs on pass 4b). The core now reaches into
