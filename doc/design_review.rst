@@ -359,7 +359,9 @@ top-level testbench, selected with ``+test=`` (for example
        buffers taken out, against 299.8 ps on the bare SPEF and 371.2 ps with
        both in place. A placement estimate of the changed net alone was no
        better than the bare SPEF (14.4 ps from leaf buffer to gate).
-     - ``make test-spef-bypass``; pass 7's ECO stage and sign-off
+     - ``make test-spef-bypass``; pass 7's ECO repair (+5.0 ps hold in its
+       view after 353 buffers); sign-off on a layout made with it is still to
+       be run
    * - R29
      - A lane's Liberty view keeps only the late arrival of each clocked
        output, so at FF the top sees the lanes' exchange outputs about 8 to 10
@@ -370,7 +372,8 @@ top-level testbench, selected with ``+test=`` (for example
        through logic (4,132 on pass 6) 10 ps more hold uncertainty than the
        SDC's, and hands them back to the SDC's after it. Sign-off and the
        flat check keep the SDC's.
-     - pass 7's sign-off hold at FF and ``make check-flat-timing``
+     - pass 7's ECO (4,132 registers); sign-off hold at FF and ``make
+       check-flat-timing`` on a layout made with it are still to be run
    * - R30
      - Pass 6's trial sign-off read 30.9% of VDD drop at a buffer on the
        spine's south edge. Since the strips got rows, the block's outermost
@@ -381,7 +384,8 @@ top-level testbench, selected with ``+test=`` (for example
      - ``rail_ends.tcl`` takes the outer rails of every band of full-width
        rows (the south strip, the spine and the north strip). On pass 6's
        final database it copies 134 via stacks onto each of the two rails.
-     - sign-off's ir check on pass 7
+     - pass 7's ECO added 268 stacks; sign-off's ir check on a layout made
+       with it is still to be run
    * - R31
      - The lane's views give its inputs no slew limit and scalar check arcs.
        On pass 6 a top buffer drove ``g_lane[4].u_lane/rx_addr[8]`` through
@@ -391,5 +395,5 @@ top-level testbench, selected with ``+test=`` (for example
      - The views give every input pin the project's 320 ps slew limit, so
        that the top's placement repair buffers such nets and sign-off's
        electrical check reads them.
-     - the next full pass of the top; pass 7 was placed with the views
-       before the change
+     - trial 7b's global route: no lane input over 320 ps on a placement
+       estimate, against 151 in pass 7's (old views); no routed layout yet

@@ -120,7 +120,25 @@ by sizing ended at +2.7 ps in the ECO's view. The stage's detailed route
 then stopped in its third pass, after 70 minutes, with DRT-1231 (no access
 point) on ``u_egress.g_entry[2].g_slot[3].stored[18]/D``, a pin of a net that
 the ECO had not touched. The ECO now routes again with that cell's signal
-nets unrouted (commit ``2be9942``), and the stage was run again.
+nets unrouted (commit ``2be9942``), and the stage was run again from its
+start. It repeated the first run to the same point, as the same inputs on
+the same thread count do, stopped at the same pin, and the retry took over::
+
+    [ERROR DRT-1231] Pin u_egress.g_entry\[2\].g_slot\[3\].stored\[18\]$_DFF_P_/D does not have access point
+    [WARNING FLW-1048] eco_top: route attempt 1 stopped at u_egress.g_entry\[2\].g_slot\[3\].stored\[18\]$_DFF_P_/D without an access point; 3 signal nets of that cell routed again
+    [INFO DRT-0195] Start 0th optimization iteration.
+
+The second route starts from the beginning, another 70 minutes or so, and
+had not ended when this record was written: pass 7 has no final layout, no
+sign-off and no flat-timing figure. Whether the retried route ends clean is
+not known yet.
+
+What pass 7 shows, then, is in the ECO's own view: with the rewritten SPEF
+the repair sees the egress hops and the ``scan_en`` tree as the route will
+make them, the lanes' registers stand within 20 to 33 ps of the top's mean,
+and the spine's outer rails get their vias. The next run of the whole flow,
+from an empty build folder with the new views, is the one that shows them
+at sign-off.
 
 .. figure:: img/fri_engine_pass7_congestion.png
 

@@ -11,7 +11,9 @@ overflow. For trials 6a and 6b, hold is that after the tree stage; global
 route repairs setup alone. Pass-6's sign-off is a trial run on a copy of the
 configuration pointed at its build folder, not recorded; its hold is at FF
 and its DRC column gives the router's markers only. Pass 7 continues trial
-6b's build folder; trial 7b ran on 7 threads. Area is the standard-cell area without fill, taps and macros.
+6b's build folder; its ECO row gives the repair's own view on the rewritten
+SPEF, before a route that stopped with DRT-1231 (marked so under DRC).
+Trial 7b ran on 7 threads. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
 stock blocks do not break.
 
@@ -51,6 +53,7 @@ fri_engine trial 6a            global route    -84.8 *est.*    -277          +10
 fri_engine pass-6              sign-off        -40.1           -107          -27.0          0         0 router   --
 fri_engine trial 6b            global route    +5.7 *est.*     0             +9.7 *est.*    0         --         --
 fri_engine pass-7 (route)      detailed route  --              --            --             0         0 router   --
+fri_engine pass-7 (ECO)        ECO repair      +2.7 *est.*     --            +5.0 *est.*    --        DRT-1231   --
 fri_engine trial 7b            global route    +5.3 *est.*     0             +10.0 *est.*   0         --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 

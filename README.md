@@ -47,8 +47,11 @@ over 320 ps in pass 7's global route). Each has a fix in the scripts of
 commit `2be9942`. Pass 7 continued trial 6b's build folder: detailed
 route without a marker, then the ECO stage with these fixes, whose repair
 ended at +2.7 ps setup and +5.0 ps hold in its own view (on the rewritten
-SPEF) and whose route stopped once with DRT-1231 before the retry was
-written; the stage was run again with it.
+SPEF) and whose route stopped with DRT-1231 (a pin without an access
+point) after 70 minutes. With the retry written since, the stage ran again,
+stopped at the same pin, and the retry started a second route, which had not
+ended when this README was written: pass 7 has no final layout and no
+sign-off figure.
 
 RTL was frozen at commit `2241bee`. Since then the pass-through alone has
 changed (commit `8b845bd`, review item R18), after the top's sign-off found a
@@ -185,8 +188,10 @@ sign-off with them (not recorded), and pass 7 changes the ECO stage.
   at global route, on a placement estimate); no routed layout has been made
   with the new views, and the lanes' outputs still carry no capacitance
   limit in the views.
-- The ECO's route retry after DRT-1231 (a pin without an access point) is in
-  the scripts; whether a retried route ends clean has not been seen.
+- The ECO's route retry after DRT-1231 (a pin without an access point)
+  caught the error on pass 7 and started a second route; whether a retried
+  route ends clean has not been seen, and each retry costs a whole ECO route
+  (about 70 minutes on the top).
 
 - Column and edge ports (306 slew pins, setup -85.6 ps into the ingress
   registers, -31.9 ps at the outputs on pass 4b). The core now reaches into
