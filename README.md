@@ -275,7 +275,7 @@ targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels to GDS, each level's `signoff run`, then the project's own checks |
+| `make signoff` | both levels to GDS, each level's `signoff run` (the lane's beside the top's flow, the top's on `ENGINE_SIGNOFF_CORES`, 12 by default), then the project's own checks |
 | `make lane-final` | fri_lane through clock tree, routing, ECO stage and GDS |
 | `make lane-views` | the lane's abstract LEF and Liberty views, one corner a session |
 | `make lane-signoff` | `signoff run` on fri_lane |
