@@ -3,7 +3,9 @@
 ENGINE := build/fri_engine
 ENGINE_RESULTS := $(ENGINE)/orfs/results/asap7/fri_engine/base
 ENGINE_REPORTS := $(ENGINE)/orfs/reports/asap7/fri_engine/base
-ENGINE_CORES ?= 8
+# threads of the top's flow, which is part of its stages' inputs. Detailed route
+# takes most of it; the lane's sign-off (4 threads) overlaps only its first stages.
+ENGINE_CORES ?= 12
 
 # The lanes' abstract and Liberty views. A run may point this at other views.
 LANE_VIEWS ?= build/fri_lane/views
