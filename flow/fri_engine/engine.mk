@@ -30,7 +30,7 @@ ENGINE_RTL = $(addprefix rtl/,reset_pipe.sv sync_2ff.sv clk_gate.sv exchange_xba
 
 .PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-grt engine-route engine-eco \
 	engine-final engine-route-image engine-signoff engine-netsim engine-netsim-broken engine-scan engine-scan-broken \
-	engine-scan-trace engine-scan-trace-broken engine-images \
+	engine-scan-trace engine-scan-trace-broken engine-images engine-excerpts \
 	check-floorplan-lane check-floorplan-engine check-floorplan-doctored
 
 # outline from the lane's size
@@ -230,3 +230,13 @@ engine-images: $(ENGINE)/final.odb flow/fri_engine/layout_images.tcl
 	mkdir -p $(ENGINE)/images
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ENGINE)/final.odb IMAGE_DIR=$(ENGINE)/images \
 		openroad -gui -no_splash flow/fri_engine/layout_images.tcl
+
+# worst paths of the top's sign-off run for the run records: the worst path of
+# each path group in each report named below
+ENGINE_EXCERPT_RUN ?= fri_engine
+# the commit that the run's build came from, which the caller names
+ENGINE_EXCERPT_COMMIT ?= $(error name the run's commit: ENGINE_EXCERPT_COMMIT=...)
+engine-excerpts: $(ENGINE)/signoff/report.json flow/common/path_excerpts.py
+	$(PYTHON_EXE) flow/common/path_excerpts.py --signoff $(ENGINE)/signoff --run '$(ENGINE_EXCERPT_RUN)' \
+		--commit '$(ENGINE_EXCERPT_COMMIT)' --out $(ENGINE)/excerpts.txt --per-group \
+		--select func/SS/setup func/TT/setup func/FF/hold func/SS/hold shift/SS/setup shift/FF/hold
