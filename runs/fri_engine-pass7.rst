@@ -86,7 +86,8 @@ Trial 7b: the new views through global route
 
 Trial 7b ran the scripts of commit ``bc4ab49`` from synthesis through global
 route with the views that carry the input slew limit, in a build folder of
-its own, on 7 threads (its figures are not those of an 8-thread run). Read
+its own, on 8 threads: every stage's log says so (ORD-0030), where this
+record first said 7. Read
 with a placement estimate on each global-route database, the lanes' inputs
 over 320 ps were 151 in pass 7 (old views; worst 866.7 ps at
 ``g_lane[3].u_lane/cmd_pos[3]``) and none in trial 7b (worst 232.1 ps):

@@ -13,7 +13,7 @@ configuration pointed at its build folder, not recorded; its hold is at FF
 and its DRC column gives the router's markers only. Pass 7 continues trial
 6b's build folder; its ECO row gives the repair's own view on the rewritten
 SPEF, before a route that stopped with DRT-1231 (marked so under DRC).
-Trial 7b ran on 7 threads. Area is the standard-cell area without fill, taps and macros.
+Trial 7b ran on 8 threads. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
 stock blocks do not break.
 

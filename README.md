@@ -70,7 +70,7 @@ its trials (scripts of commits `b4883a6` to `d68c2bf`, named in its run
 record), the pass-6 rows from its run (scripts of commit `b3a61d1`), those of trial
 6b from commit `fa86c69`, the pass-7 rows from its run (trial 6b's build
 folder through global route, then the ECO stage of commit `2be9942`), those
-of trial 7b from commit `bc4ab49` (7 threads), and
+of trial 7b from commit `bc4ab49` (8 threads), and
 the bench, coverage and mutant figures from the CI run of commit `08f99c6`.
 Figures through the macros rest on their typical-only view and are estimates.
 
