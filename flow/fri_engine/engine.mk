@@ -232,11 +232,11 @@ engine-images: $(ENGINE)/final.odb flow/fri_engine/layout_images.tcl
 		openroad -gui -no_splash flow/fri_engine/layout_images.tcl
 
 # worst paths of the top's sign-off run for the run records: the worst path of
-# each path group in each report named below
+# each report named below
 ENGINE_EXCERPT_RUN ?= fri_engine
 # the commit that the run's build came from, which the caller names
 ENGINE_EXCERPT_COMMIT ?= $(error name the run's commit: ENGINE_EXCERPT_COMMIT=...)
 engine-excerpts: $(ENGINE)/signoff/report.json flow/common/path_excerpts.py
 	$(PYTHON_EXE) flow/common/path_excerpts.py --signoff $(ENGINE)/signoff --run '$(ENGINE_EXCERPT_RUN)' \
-		--commit '$(ENGINE_EXCERPT_COMMIT)' --out $(ENGINE)/excerpts.txt --per-group \
-		--select func/SS/setup func/TT/setup func/FF/hold func/SS/hold shift/SS/setup shift/FF/hold
+		--commit '$(ENGINE_EXCERPT_COMMIT)' --out $(ENGINE)/excerpts.txt \
+		--select func/SS/setup func/TT/setup func/FF/hold func/SS/hold
