@@ -139,7 +139,10 @@ Checks' own tests                        all pass
 Flat timing, func mode                   setup -10.49 ps (clk_core) and -16.84 ps (clk_fabric,
                                          ``scan_out[40]``) at SS, as sign-off; hold +1.72 ps at SS,
                                          +1.06 ps at FF; core skew 80.12 ps at SS, 64.84 ps at FF
-Flat timing, shift mode                  did not run: the check stopped on a Tcl error
+Flat timing, shift mode                  did not run in ``make signoff``: the check stopped on a
+                                         Tcl error. Run again with the mended check: setup
+                                         -468.06 ps at SS from ``scan_en`` to an egress slot's SE
+                                         pin; FF passes; hold +1.72 ps at SS, +2.29 ps at FF
 =======================================  =========================================================
 
 The flat check's shift mode stopped at its reference step with "domain
@@ -148,7 +151,15 @@ that sign-off's SDC helper took as clk_core's reference while ``scan_en``
 was still held at 1, which leaves a register behind a clock gate without a
 clock edge, and took the mean of two infinite arrivals. The check now frees
 ``scan_en`` first, as it does to time shift mode, and stops with a message
-naming the register where an arrival is still missing.
+naming the register where an arrival is still missing. Run again on the same
+layouts (``make check-flat-timing`` into a folder of its own), shift mode
+read its references and found ``scan_en`` 468 ps late at SS. Sign-off holds
+``scan_en`` at 1 in its shift mode and does not time it. Traced through the
+final database, the ``scan_en`` tree is 804 buffers deep up to 68 levels
+over 7,899 enables: the placement stage's repair built it as chains of
+fanout buffers, and the ECO's repair of its slew kept that shape. At about
+80 ps a level, its far enables see ``scan_en`` some 5.4 ns after the port,
+where the shift constraints leave 5 ns inside the block.
 
 Pictures and paths
 ------------------

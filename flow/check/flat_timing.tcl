@@ -144,7 +144,19 @@ read_sdc [setting FLAT_SDC]
 trace remove execution source leave skip_lane_registers
 set_propagated_clock [all_clocks]
 
-# reference of the port budgets, as the helper chose it while the SDC was read
+# With scan_en held at 1, OpenSTA passes no rising edge through an ICG, which
+# leaves the gated registers' shift paths untimed. Shift mode is timed with
+# scan_en free instead, which times the shift paths and the capture paths
+# together at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# reference of the port budgets, as the helper chose it while the SDC was read.
+# Its arrival is read with scan_en free in shift mode: held at 1, it leaves a
+# register behind a clock gate without a clock edge. On pass 8's final
+# layouts the check stopped here in shift mode on a Tcl domain error, the mean
+# of an arrival that was no number.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![info exists ::reference_count($name,top)]} {
@@ -156,18 +168,15 @@ foreach clock [all_clocks] {
   }
   foreach key $chosen {
     set pin $::clock_arrival::chosen($key)
-    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      error "the reference of $name, [get_full_name $pin], has no clock arrival ($early, $late)"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
     puts $report [format "reference %s %.2f ps at %s over %d registers, %d in the lanes left out" \
                     $name $arrival [get_full_name $pin] $::reference_count($name,top) $::reference_count($name,lane)]
   }
-}
-
-# With scan_en held at 1, OpenSTA passes no rising edge through an ICG, which
-# leaves the gated registers' shift paths untimed. Shift mode is timed with
-# scan_en free instead, which times the shift paths and the capture paths
-# together at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
 }
 
 # The macro has a typical view alone, so its arcs carry twice the derate, as

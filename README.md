@@ -35,8 +35,10 @@ Every figure below marked pass-8 comes from it.
   figures check (utilization, channels, SLVT, IR sum) and the checks' own
   tests pass. Flat timing fails: in func mode it reads sign-off's two setup
   misses to the digit and holds core skew to 80.1 ps at SS and 64.8 ps at
-  FF, and in shift mode the check itself stopped on a Tcl error, since
-  mended.
+  FF. In shift mode the check itself stopped on a Tcl error; run again
+  after the fix, it finds `scan_en` 468 ps late at SS, through a tree of
+  up to 68 buffer levels, which sign-off does not time (it holds
+  `scan_en` at 1).
 
 Run record *fri_engine pass 8* gives each miss's cause. signoff/pending is
 empty, so the top's verdict is FAIL rather than OPEN: no target has yet been
@@ -124,10 +126,17 @@ columns.*
   the register that feeds it (placement estimate); the tree stage's hold
   repair stopped at -76.4 ps (RSZ-0064). The trial was stopped at global
   route and the reach stays at 40 um.
-- The flat timing check stopped in shift mode on pass 8 (a reference
-  register's arrival read with `scan_en` held at 1, which left it no clock
-  edge). It now reads the arrival with `scan_en` free, as it times shift
-  mode, and fails with a message where a reference has no arrival.
+- `scan_en` misses setup by 468 ps at SS in the flat check's shift mode
+  (pass 8's layouts, the check run again after its fix). The placement
+  stage's repair built the tree as chains of fanout buffers, up to 68
+  levels over 7,899 enables; it needs a planned tree of a few levels, like
+  the `out_ready` tree, built at placement. Sign-off holds `scan_en` at 1
+  in shift mode and does not see it.
+- The flat timing check stopped in shift mode in pass 8's `make signoff`
+  (a reference register's arrival read with `scan_en` held at 1, which left
+  it no clock edge). It now reads the arrival with `scan_en` free, as it
+  times shift mode, and fails with a message where a reference has no
+  arrival.
 - The lanes' views give every input a 320 ps slew limit; the lanes' outputs
   still carry no capacitance limit in the views.
 - The ECO's lane-feed delay and lane-fed hold margin use func.sdc's numbers
