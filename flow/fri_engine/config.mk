@@ -103,7 +103,11 @@ export ENGINE_HOLD_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/pre_detail_route.tcl
 export ECO_HOLD_TARGET = 5
-export ECO_SETUP_TARGET = 0
+# The repair sees the nets it changes on placement estimates over the routed
+# SPEF. In the clean build of pass 8 it ended at +0.3 ps, its own extraction
+# after the route read -13.8 ps and sign-off -16.8 ps (an output) and -10.5 ps:
+# the repair therefore aims 20 ps above zero.
+export ECO_SETUP_TARGET = 20
 
 # final: the lanes' GDS, and M8 and M9 resistance for the drop analysis
 export ADDITIONAL_GDS = $(ENGINE_ROOT)/build/fri_lane/final.gds
