@@ -5,7 +5,7 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Only faults that could be shown with a failing case were kept. Each was then fixed
-in the *Umangite-FRI specification*, or kept with a reason. R14 to R27 came up
+in the *Umangite-FRI specification*, or kept with a reason. R14 to R33 came up
 later and were reviewed the same way, and any later change to the architecture
 is added here too.
 
@@ -203,7 +203,8 @@ top-level testbench, selected with ``+test=`` (for example
        the first stage when the reset asserts still leaves with its data, and
        ``hash_out_data`` never changes while ``hash_out_valid`` is low.
      - unit test ``hash_pipe_tb`` (a beat on either side of every reset),
-       ``fabric_reset``, and the top's timing on its next layout (to be run)
+       ``fabric_reset``, and pass 8's sign-off (setup into the hash stage met
+       at SS)
    * - R19
      - On the top's final layout of run fri_engine pass-4b, the column ports'
        pins stood 8.1 um in front of the lanes with no row between. The
@@ -220,7 +221,7 @@ top-level testbench, selected with ``+test=`` (for example
        from repair. The challenge and AXI4-Lite ports on the north edge get
        the same.
      - the top's placement and tree stage in run fri_engine pass-5 (see its
-       run record), and sign-off on its final layout (to be run)
+       run record), and pass 8's sign-off
    * - R20
      - The same sign-off counted 187 repeaters over the slew limit on wires
        taken to cross a lane. Reading the routes showed that no net of the top
@@ -232,7 +233,8 @@ top-level testbench, selected with ``+test=`` (for example
      - Covered by R19: the port's buffer stands at its pin and drives straight
        over the lane on M7. The 143 other slew pins sat on long nets inside
        the spine, which placement-stage repair buffers in the spine's rows.
-     - sign-off's electrical check on the next final layout (to be run)
+     - pass 8's sign-off: 143 slew pins at SS, 135 on one net inside the
+       spine and 8 at the ends of port wires over lanes (R33)
    * - R21
      - ``out_ready`` reached the 512 output registers' load selects through a
        tree of 81 buffers that repair built, five to eight levels deep, with a
@@ -274,7 +276,7 @@ top-level testbench, selected with ``+test=`` (for example
        over the lanes, where a wire cannot turn off M7, and did not converge
        in two passes; the pitch stays at 10.8 um. The south and north pins
        are placed again after the grid, clear of the M7 straps.
-     - sign-off's ir check on the next final layout (to be run)
+     - pass 8's sign-off: VDD 1.822%, VSS 1.854%; IR sum 2.185% / 2.251%
    * - R24
      - Flat timing of the pass-4b layout found hold at FF of -16.6 ps from
        lane outputs into ``g_entry[3].g_slot[3]`` of the egress, which hung on
@@ -291,7 +293,8 @@ top-level testbench, selected with ``+test=`` (for example
        sign-off takes the top's own, which moved ``scan_in[34]``'s hold by
        14.8 ps. The rest of the FF gap, about 8.6 ps, lies in the view format,
        which keeps one arrival per output arc.
-     - ``make check-flat-timing`` on the next final layout (to be run)
+     - ``make check-flat-timing`` on pass 8: exchange-output hold +7.08 ps at
+       FF, core skew 80.1 ps at SS and 64.8 ps at FF
    * - R25
      - Sign-off's functional mode timed setup from the ``scan_in`` ports into
        the lanes' scan inputs (-37.8 ps at SS on pass 4b). In that mode
@@ -320,8 +323,8 @@ top-level testbench, selected with ``+test=`` (for example
        three crossing nets ran through the channels with M2 to M7 and
        straight over the lane on M7 with M8 in range. Pass 6's global route
        converged after five extra iterations with M7 8.9% used.
-     - global route of trial 6a (again) and pass 6, and sign-off's routing check
-       on the next final layout (to be run)
+     - global route of trial 6a (again) and pass 6, and pass 8's sign-off
+       routing check (no open, short or rule violation)
    * - R27
      - Global placement leaves some spine cells over the lanes and in the
        strips, pulled toward the port buffers at the pins. The legalizer took
@@ -359,9 +362,8 @@ top-level testbench, selected with ``+test=`` (for example
        buffers taken out, against 299.8 ps on the bare SPEF and 371.2 ps with
        both in place. A placement estimate of the changed net alone was no
        better than the bare SPEF (14.4 ps from leaf buffer to gate).
-     - ``make test-spef-bypass``; pass 7's ECO repair (+5.0 ps hold in its
-       view after 353 buffers); sign-off on a layout made with it is still to
-       be run
+     - ``make test-spef-bypass``; pass 8's sign-off (the clean build): hold
+       +1.1 ps at FF, no ``scan_en`` enable over the slew limit
    * - R29
      - A lane's Liberty view keeps only the late arrival of each clocked
        output, so at FF the top sees the lanes' exchange outputs about 8 to 10
@@ -372,8 +374,8 @@ top-level testbench, selected with ``+test=`` (for example
        through logic (4,132 on pass 6) 10 ps more hold uncertainty than the
        SDC's, and hands them back to the SDC's after it. Sign-off and the
        flat check keep the SDC's.
-     - pass 7's ECO (4,132 registers); sign-off hold at FF and ``make
-       check-flat-timing`` on a layout made with it are still to be run
+     - pass 8: sign-off hold +1.1 ps at FF; ``make check-flat-timing`` hold
+       +1.06 ps at FF, +7.08 ps from the lanes' outputs into the egress slots
    * - R30
      - Pass 6's trial sign-off read 30.9% of VDD drop at a buffer on the
        spine's south edge. Since the strips got rows, the block's outermost
@@ -384,8 +386,7 @@ top-level testbench, selected with ``+test=`` (for example
      - ``rail_ends.tcl`` takes the outer rails of every band of full-width
        rows (the south strip, the spine and the north strip). On pass 6's
        final database it copies 134 via stacks onto each of the two rails.
-     - pass 7's ECO added 268 stacks; sign-off's ir check on a layout made
-       with it is still to be run
+     - pass 8's sign-off: VDD 1.822%, VSS 1.854% (268 stacks added)
    * - R31
      - The lane's views give its inputs no slew limit and scalar check arcs.
        On pass 6 a top buffer drove ``g_lane[4].u_lane/rx_addr[8]`` through
@@ -395,5 +396,31 @@ top-level testbench, selected with ``+test=`` (for example
      - The views give every input pin the project's 320 ps slew limit, so
        that the top's placement repair buffers such nets and sign-off's
        electrical check reads them.
-     - trial 7b's global route: no lane input over 320 ps on a placement
-       estimate, against 151 in pass 7's (old views); no routed layout yet
+     - trial 7b's global route (no lane input over 320 ps on a placement
+       estimate, against 151 in pass 7's); pass 8's sign-off, whose 143 slew
+       pins hold no lane input
+   * - R32
+     - Shift mode with ``scan_en`` timed as an input. The placement stage's
+       repair built ``scan_en``'s tree as chains of fanout buffers: on pass 8
+       it is 804 buffers up to 68 levels deep over 7,899 enables, and the far
+       enables see ``scan_en`` about 5.4 ns after the port, where the shift
+       constraints leave 5 ns inside the block. Sign-off holds ``scan_en`` at
+       1 in shift mode and does not time the tree.
+     - medium
+     - None yet. The tree needs a planned shape of a few levels, built at
+       placement like the ``out_ready`` tree (R21), with the ECO mending only
+       its slew.
+     - ``make check-flat-timing``, shift mode: -468.06 ps at SS on pass 8
+   * - R33
+     - The ECO's repair judges the nets it changes on placement estimates over
+       the routed SPEF, and left internal nets over the slew limit by a rule
+       made for wires over lanes. On pass 8 it met setup at +0.3 ps in its
+       own view; its extraction after the route read -13.8 ps and sign-off
+       -16.8 ps (``scan_out[40]``) and -10.5 ps. One net of 135 AO22 loads
+       behind a BUFx10 slewed 492 ps at its far loads, on the wire's
+       resistance.
+     - medium
+     - The repair aims 20 ps above zero. Drivers of wires over lanes and of
+       nets of at most four loads are sized up; the other internal nets over
+       a limit join ``scan_en``'s tree in ``repair_design``.
+     - trial 8a on pass 8's routed database (its record)
