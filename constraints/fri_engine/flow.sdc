@@ -1,7 +1,7 @@
 # fri_engine for the flow, in ps and fF
 
-# The functional constraints, with scan_en left free, so that its net gets
-# a buffer tree at placement by slew, capacitance and fanout like any other.
+# The functional constraints, with scan_en left free, so that repair keeps
+# its planned tree (scan_en_tree.tcl) within slew and capacitance.
 source [file join $::env(ENGINE_ROOT) constraints fri_engine func.sdc]
 unset_case_analysis [get_ports scan_en]
 

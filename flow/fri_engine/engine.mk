@@ -61,7 +61,7 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.hash
 	cp $(ENGINE_RESULTS)/2_floorplan.odb $@
 
 $(ENGINE)/place_gp.hash: FORCE $(ENGINE)/floorplan.odb
-	@$(HASH) $@ $(ENGINE)/floorplan.odb $(addprefix flow/fri_engine/,global_place_post.tcl port_strips.tcl strip_census.tcl ready_tree.tcl) \
+	@$(HASH) $@ $(ENGINE)/floorplan.odb $(addprefix flow/fri_engine/,global_place_post.tcl port_strips.tcl strip_census.tcl ready_tree.tcl scan_en_tree.tcl) \
 		flow/common/scan_stitch.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/place_gp.odb: $(ENGINE)/place_gp.hash

@@ -98,3 +98,6 @@ strip_census "global placement"
 
 # out_ready's tree, planned rather than left to repair
 source [file join $::env(ENGINE_ROOT) flow fri_engine ready_tree.tcl]
+
+# scan_en's tree, planned rather than left to repair
+source [file join $::env(ENGINE_ROOT) flow fri_engine scan_en_tree.tcl]
