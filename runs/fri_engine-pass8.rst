@@ -187,3 +187,37 @@ engine-excerpts`` from the sign-off run's reports.
    Congestion after global route, in tiles of 2 um across the die's width:
    white empty, yellow half, red full of the M2 to M7 tracks; the peak is
    96%, behind the ingress columns.
+
+Trials on pass 8's databases
+----------------------------
+
+Each ran in a build folder of its own, from a copy of pass 8's database at
+the stage it changes, with the top's flow on 12 threads.
+
+**Trial 8b, clock reach 30 um.** The tree stage's ``clock_reach.tcl`` gives
+a register farther than 40 um from its leaf buffer a buffer of its own; the
+trial took 30 um, from pass 8's placement. It put 72 registers on 32
+buffers (40 um: 53 on 25). The hold repair after the tree then started at
+-129.9 ps and stopped at -76.4 ps with RSZ-0064 after 37 buffers, where pass
+8's ended at +10.0 ps after 703. Read on the trial's tree database with a
+placement estimate, ``u_seq.first[1]``'s clock arrived at 699 ps at FF and
+its launching register's at 374 ps: a register moved onto a buffer of its
+own came out far later than its leaf. Global route needed more than 18
+extra iterations, and the trial was stopped there. The reach stays at 40 um,
+and the clock slew at TT stays open.
+
+**Trial 8c, scan_en's tree.** ``scan_en_tree.tcl``, after global placement,
+takes the buffers behind scan_en's spine-edge buffer out and groups the
+7,899 enables by recursive bisection, 16 a buffer, in three levels::
+
+    [INFO FLW-1063] scan_en tree level 1: 494 BUFx4f_ASAP7_75t_L for 7899 loads
+    [INFO FLW-1063] scan_en tree level 2: 31 BUFx12f_ASAP7_75t_L for 494 loads
+    [INFO FLW-1063] scan_en tree level 3: 2 BUFx16f_ASAP7_75t_L for 31 loads
+    [INFO FLW-1064] scan_en tree: 180 buffers removed, 527 placed on 3 levels for 7899 enables, 2 on net1265
+
+On the placed database (placement estimate, SS), the path from the port to
+the last enable is 8 buffers deep and takes 538 ps, against 29 levels and
+1,009 ps on pass 8's placed database. The ECO's repair, which made 68
+levels of pass 8's chains, now meets a tree whose nets have 16 loads at
+most. The trial's clock tree and global route were started at this
+record's writing.

@@ -128,10 +128,13 @@ columns.*
   route and the reach stays at 40 um.
 - `scan_en` misses setup by 468 ps at SS in the flat check's shift mode
   (pass 8's layouts, the check run again after its fix). The placement
-  stage's repair built the tree as chains of fanout buffers, up to 68
-  levels over 7,899 enables; it needs a planned tree of a few levels, like
-  the `out_ready` tree, built at placement. Sign-off holds `scan_en` at 1
-  in shift mode and does not see it.
+  stage's repair built the tree as chains of fanout buffers, and the ECO's
+  slew repair deepened them to 68 levels over 7,899 enables. Sign-off holds
+  `scan_en` at 1 in shift mode and does not see it. The scripts now build
+  a planned tree after global placement (`scan_en_tree.tcl`, 16 enables a
+  buffer, three levels); trial 8c's placement reads 538 ps from the port to
+  the last enable against pass 8's 1,009 ps (placement estimate). No routed
+  layout has it yet.
 - The flat timing check stopped in shift mode in pass 8's `make signoff`
   (a reference register's arrival read with `scan_en` held at 1, which left
   it no clock edge). It now reads the arrival with `scan_en` free, as it
