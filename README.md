@@ -197,6 +197,7 @@ targets:
 | `make engine-rate` | the workload on both final netlists together: round cycles and fold latency |
 | `make engine-scan-trace` | the top's chains traced through the final database against the chain file |
 | `make engine-images` | pictures of the top: the whole block, the spine's centre, the south strip |
+| `make engine-excerpts` | the worst path of each of the top's sign-off timing reports, for a run record (`ENGINE_EXCERPT_RUN`, `ENGINE_EXCERPT_COMMIT`) |
 | `make handoff` | the hand-off views, their manifest and the withdrawn-shape check |
 
 Each stage keeps a database under build/ and is redone only when the content
