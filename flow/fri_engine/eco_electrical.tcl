@@ -13,27 +13,23 @@
 #   strips also remove, and long nets inside the spine.
 #
 # eco_electrical runs after the ECO's incremental global route has started.
-# It sizes up the output buffers and wire drivers that miss a limit, frees
-# scan_en from any case analysis, and runs repair_design on scan_en's tree
-# and the internal nets below, all other nets kept out. The limits are taken
-# with a margin of 10%, since the new nets' parasitics are placement
-# estimates until the ECO's route is extracted. An internal net of at most
-# eco_electrical_wire_loads loads whose driver is no buffer is left as it is.
+# It sizes up the output buffers that miss a limit, frees scan_en from any
+# case analysis, and runs repair_design on scan_en's tree alone, all other
+# nets kept out. The limits are taken with a margin of 10%,
+# since the new nets' parasitics are placement estimates until the ECO's
+# route is extracted.
 #
-# Internal nets over a limit. A first version repaired every one of them
+# The internal nets are left as they are. A first version repaired them too,
 # with -max_wire_length 60: repair_design put 2,931 buffers on 190 nets, the
 # setup repair that followed started from -228.9 ps (it had been -136.2) and
 # the ECO's extraction after its route read -344.9 ps. Buffers on a wire that
-# crosses a lane can only stand beyond the lane, as in pass 3. So a net whose
-# pins span a lane, or that has at most eco_electrical_wire_loads loads, gets
-# a larger driver when that is a buffer; the other internal nets, inside the
-# spine or a strip, go to repair_design with scan_en's tree. The clean build
-# of pass 8 left 143 pins over the limit at SS: 135 on one select net of 135
-# AO22 loads in a 20 x 15 um patch behind a BUFx10 (53 ps at the driver, 492
-# ps at the far loads, so a larger driver does not mend it), the rest on the
-# wires from the edge strips' buffers over a lane to the spine's edge.
+# crosses a lane can only stand beyond the lane, as in pass 3. Trial 8a, on
+# pass 8's routed database, sized up the buffers that drive the wires over
+# lanes and repaired the internal nets inside the spine: the crossbar's
+# select net of 135 loads became a chain of five weak buffers (HB2xp67 and
+# HB3xp67 among them), the ECO's extraction read -76.5 ps of setup on it,
+# and hold read -5.6 ps at an ingress register; both changes were dropped.
 set ::eco_electrical_margin 10
-set ::eco_electrical_wire_loads 4
 
 # the pins over a limit, as report_check_types lists them
 proc eco_electrical_violators {} {
@@ -121,57 +117,6 @@ proc eco_electrical_sort {block} {
     return $sorted
 }
 
-# the lanes' outlines, as {x0 y0 x1 y1} in database units
-proc eco_electrical_lane_boxes {block} {
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fri_lane"} {
-            set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    if {![llength $boxes]} {
-        utl::error FLW 1058 "eco_electrical: no lane found"
-    }
-    return $boxes
-}
-
-# 1 when the net's pins lie on both sides of a lane, or on a lane itself:
-# the box of its pins overlaps a lane's outline
-proc eco_electrical_spans_lane {net boxes} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    if {![llength $xs]} {
-        return 0
-    }
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    foreach box $boxes {
-        lassign $box lx0 ly0 lx1 ly1
-        if {$x0 < $lx1 && $x1 > $lx0 && $y0 < $ly1 && $y1 > $ly0} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc eco_electrical_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
 set ::eco_electrical_buffers {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 proc eco_electrical_upsize {net} {
@@ -207,11 +152,7 @@ proc eco_electrical {} {
     set limit [expr {320.0 * (100 - $margin) / 100}]
     set_max_transition $limit [current_design]
 
-    # output buffers and the buffers that drive a wire first, since a larger
-    # one loads its own driver more
-    set lanes [eco_electrical_lane_boxes $block]
-    set wires 0
-    set outputs_sized 0
+    # output buffers first, since a larger one loads its own driver more
     for {set round 1} {$round <= 3} {incr round} {
         set sorted [eco_electrical_sort $block]
         set outputs [dict get $sorted output]
@@ -219,41 +160,13 @@ proc eco_electrical {} {
         foreach net [dict values $outputs] {
             incr sized [eco_electrical_upsize $net]
         }
-        set wire_sized 0
-        foreach net [dict values [dict get $sorted internal]] {
-            if {[eco_electrical_spans_lane $net $lanes] || [eco_electrical_loads $net] <= $::eco_electrical_wire_loads} {
-                incr wire_sized [eco_electrical_upsize $net]
-            }
-        }
-        incr wires $wire_sized
-        incr outputs_sized $sized
-        utl::info FLW 964 [format "eco_electrical round %d: %d output, %d input, %d clock, %d internal nets over a limit; %d output buffers and %d wire drivers sized up" \
+        utl::info FLW 964 [format "eco_electrical round %d: %d output, %d input, %d clock, %d internal nets over a limit; %d output buffers sized up" \
             $round [dict size $outputs] [dict size [dict get $sorted input]] [dict size [dict get $sorted clock]] \
-            [dict size [dict get $sorted internal]] $sized $wire_sized]
-        if {$sized == 0 && $wire_sized == 0} {
+            [dict size [dict get $sorted internal]] $sized]
+        if {$sized == 0} {
             break
         }
     }
-
-    # A cell swapped by replace_cell leaves the resizer's parasitics
-    # inconsistent with the SPEF read over its estimates, and repair_design
-    # then stops (EST-0104): they are set up again as the ECO first made them.
-    if {$wires + $outputs_sized > 0} {
-        eco_top_reread_parasitics
-    }
-
-    # the internal nets that stay over a limit inside the spine or a strip
-    # join scan_en's tree in the repair
-    set internal {}
-    set left_spanning 0
-    foreach net [dict values [dict get [eco_electrical_sort $block] internal]] {
-        if {[eco_electrical_spans_lane $net $lanes]} {
-            incr left_spanning
-        } elseif {[eco_electrical_loads $net] > $::eco_electrical_wire_loads} {
-            lappend internal $net
-        }
-    }
-    utl::info FLW 1059 "eco_electrical: [llength $internal] internal nets inside the spine or a strip to repair, $left_spanning over a lane left to their drivers"
 
     # repair_design on scan_en's tree alone: its port net and every net
     # behind the tree's buffers and inverters
@@ -281,9 +194,6 @@ proc eco_electrical {} {
             }
         }
     }
-    foreach net $internal {
-        dict set repair [$net getName] $net
-    }
     set kept {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $repair [$net getName]]} {
@@ -301,7 +211,7 @@ proc eco_electrical {} {
             lappend freed $net
         }
     }
-    utl::info FLW 965 "eco_electrical: repair_design on [dict size $repair] nets (scan_en's tree and [llength $internal] internal), [llength $kept] other nets kept out"
+    utl::info FLW 965 "eco_electrical: repair_design on scan_en's [dict size $repair] nets, [llength $kept] other nets kept out"
     set locked [eco_top_unlock]
     # The nets that the repair makes or changes get placement estimates
     # (eco_top_repair_parasitics); up to pass 6 they had none (EST-0027: wire

@@ -196,14 +196,6 @@ proc ::global_route {args} {
 # keep their routed wire; every net is given a placement estimate and the
 # rewritten SPEF is read over it for each corner, so that the resizer
 # estimates each net that it changes itself.
-# every net a placement estimate, and the rewritten SPEF over it
-proc eco_top_reread_parasitics {} {
-    set spef $::env(RESULTS_DIR)/5_4_eco_repair.spef
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
 proc eco_top_repair_parasitics {} {
     set results $::env(RESULTS_DIR)
     set list_file $results/5_4_eco_bypassed.txt
@@ -215,7 +207,10 @@ proc eco_top_repair_parasitics {} {
     set spef $results/5_4_eco_repair.spef
     exec python3 [file join $::env(ENGINE_ROOT) flow fri_engine spef_bypass.py] \
         $results/5_4_eco_sdc.spef $spef $list_file >@ stdout 2>@ stderr
-    eco_top_reread_parasitics
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
     utl::info FLW 1043 [format "repair parasitics: %d removed buffers' nets joined and %d lane feeds moved in the SPEF; setup %.1f ps, hold %.1f ps" \
         [llength $::eco_clock_touched] [llength $::eco_lanes_repins] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
