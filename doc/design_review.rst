@@ -420,7 +420,9 @@ top-level testbench, selected with ``+test=`` (for example
        behind a BUFx10 slewed 492 ps at its far loads, on the wire's
        resistance.
      - medium
-     - The repair aims 20 ps above zero. Drivers of wires over lanes and of
-       nets of at most four loads are sized up; the other internal nets over
-       a limit join ``scan_en``'s tree in ``repair_design``.
-     - trial 8a on pass 8's routed database (its record)
+     - The repair aims 20 ps above zero. The slew of the select net is open:
+       trial 8a's ``repair_design`` made it a chain of five weak buffers and
+       lost 76.5 ps of setup, so it wants a few strong buffers side by side,
+       and the ECO's session the flow's dont-use list.
+     - trial 8a on pass 8's routed database (its record); no clean build with
+       the 20 ps target yet

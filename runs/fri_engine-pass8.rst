@@ -194,6 +194,35 @@ Trials on pass 8's databases
 Each ran in a build folder of its own, from a copy of pass 8's database at
 the stage it changes, with the top's flow on 12 threads.
 
+**Trial 8a, the ECO's slew and setup.** From pass 8's routed database, the
+ECO stage with three changes: the buffers that drive a wire over a lane, or
+a net of at most four loads, sized up when their net is over the slew
+limit; the other internal nets over it inside the spine repaired with
+``scan_en``'s tree; and a setup target of 20 ps in place of 0. The first
+run stopped in ``repair_design`` with EST-0104 (inconsistent parasitics)
+after the sizing, since ``replace_cell`` had left the resizer's estimates
+out of step with the SPEF read over them; the parasitics are now set up
+again after any swap, and the second run went through::
+
+    [INFO FLW-0964] eco_electrical round 1: 0 output, 0 input, 1 clock, 114 internal nets over a limit; 0 output buffers and 81 wire drivers sized up
+    [INFO FLW-0964] eco_electrical round 2: 0 output, 0 input, 1 clock, 86 internal nets over a limit; 0 output buffers and 53 wire drivers sized up
+    [INFO FLW-0964] eco_electrical round 3: 0 output, 0 input, 1 clock, 76 internal nets over a limit; 0 output buffers and 2 wire drivers sized up
+    [INFO FLW-1059] eco_electrical: 14 internal nets inside the spine or a strip to repair, 47 over a lane left to their drivers
+    [INFO RSZ-0038] Inserted 661 buffers in 195 nets.
+    [INFO FLW-0933] ECO exit: setup -76.5 ps, hold -5.6 ps
+
+Its repair met setup at +21.7 ps in its own view; its extraction after the
+route read -76.5 ps, at ``u_xbar.g_lane[0].data[61]``. The repair had
+turned the crossbar's select net of 135 loads (``net21695`` in pass 8) into
+a chain of five buffers behind the BUFx10, three of them HB2xp67 and
+HB3xp67, which the flow's dont-use list bars and the ECO's session does not
+(its ``repair_design`` picks them for fanout); the path lost 240 ps there.
+Hold read -5.6 ps from ``in_data`` into ``u_ingress.g_slot[2]``, not
+traced. Both changes were taken out again; the setup target of 20 ps
+stays. The select net's slew and the wire ends stay open: the net wants a
+few strong buffers side by side rather than a chain, and the ECO's session
+the flow's dont-use list.
+
 **Trial 8b, clock reach 30 um.** The tree stage's ``clock_reach.tcl`` gives
 a register farther than 40 um from its leaf buffer a buffer of its own; the
 trial took 30 um, from pass 8's placement. It put 72 registers on 32

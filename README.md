@@ -115,11 +115,15 @@ columns.*
     repair aimed at 0 ps and saw both met.
   - clock slew at TT, 68.4 ps on 2 registers 35 to 40 um from their leaf
     buffer; the tree stage gives a register its own buffer only beyond 40 um.
-- The ECO stage's fixes for the first two (larger drivers for the wires
-  over lanes, repair of internal nets inside the spine, and a setup target
-  of 20 ps) are in the scripts since pass 8 and were tried on pass 8's
-  routed database (trial 8a, see its record). No clean build has run with
-  them.
+- Trial 8a tried the ECO with larger drivers for the wires over lanes,
+  repair of the internal nets inside the spine and a setup target of 20 ps,
+  on pass 8's routed database. Its extraction after the route read -76.5
+  ps: the repair made the crossbar's 135-load select net a chain of five
+  buffers, HB2xp67 and HB3xp67 among them, which the flow's dont-use list
+  bars and the ECO's session does not. The first two changes were taken
+  out; the setup target of 20 ps stays, and no clean build has run with it.
+  The select net wants a few strong buffers side by side, and the ECO's
+  session the flow's dont-use list.
 - The clock slew needs a change at the tree stage. Trial 8b took the reach
   from 40 to 30 um: it put 72 registers on 32 buffers of their own, and
   `u_seq.first[1]`'s clock then arrived at 699 ps at FF against 374 ps at
