@@ -423,6 +423,6 @@ top-level testbench, selected with ``+test=`` (for example
      - The repair aims 20 ps above zero. The slew of the select net is open:
        trial 8a's ``repair_design`` made it a chain of five weak buffers and
        lost 76.5 ps of setup, so it wants a few strong buffers side by side,
-       and the ECO's session the flow's dont-use list.
+       and the ECO's session should apply the flow's dont-use list.
      - trial 8a on pass 8's routed database (its record); no clean build with
        the 20 ps target yet

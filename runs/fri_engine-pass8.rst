@@ -220,7 +220,7 @@ HB3xp67, which the flow's dont-use list bars and the ECO's session does not
 Hold read -5.6 ps from ``in_data`` into ``u_ingress.g_slot[2]``, not
 traced. Both changes were taken out again; the setup target of 20 ps
 stays. The select net's slew and the wire ends stay open: the net wants a
-few strong buffers side by side rather than a chain, and the ECO's session
+few strong buffers side by side rather than a chain, and the ECO's session should apply
 the flow's dont-use list.
 
 **Trial 8b, clock reach 30 um.** The tree stage's ``clock_reach.tcl`` gives
