@@ -218,7 +218,11 @@ a chain of five buffers behind the BUFx10, three of them HB2xp67 and
 HB3xp67, which the flow's dont-use list bars and the ECO's session does not
 (its ``repair_design`` picks them for fanout); the path lost 240 ps there.
 Hold read -5.6 ps from ``in_data`` into ``u_ingress.g_slot[2]``, not
-traced. Both changes were taken out again; the setup target of 20 ps
+traced. A sign-off run of slack, electrical, clocks and ir on the trial's
+final layout (not recorded) read slew over the limit on 16 pins at SS
+(143 in pass 8, worst 365.4 ps at an output buffer's input), setup -76.5
+ps at SS on 141 endpoints and hold -8.2 ps at FF on one. Both changes were
+taken out again; the setup target of 20 ps
 stays. The select net's slew and the wire ends stay open: the net wants a
 few strong buffers side by side rather than a chain, and the ECO's session should apply
 the flow's dont-use list.
