@@ -221,7 +221,8 @@ Hold read -5.6 ps from ``in_data`` into ``u_ingress.g_slot[2]``, not
 traced. A sign-off run of slack, electrical, clocks and ir on the trial's
 final layout (not recorded) read slew over the limit on 16 pins at SS
 (143 in pass 8, worst 365.4 ps at an output buffer's input), setup -76.5
-ps at SS on 141 endpoints and hold -8.2 ps at FF on one. Both changes were
+ps at SS on 141 endpoints, hold -8.2 ps at FF on one, and the same clock
+slew at TT as pass 8 (68.7 ps). Both changes were
 taken out again; the setup target of 20 ps
 stays. The select net's slew and the wire ends stay open: the net wants a
 few strong buffers side by side rather than a chain, and the ECO's session should apply
@@ -252,5 +253,18 @@ On the placed database (placement estimate, SS), the path from the port to
 the last enable is 8 buffers deep and takes 538 ps, against 29 levels and
 1,009 ps on pass 8's placed database. The ECO's repair, which made 68
 levels of pass 8's chains, now meets a tree whose nets have 16 loads at
-most. The trial's clock tree and global route were started at this
-record's writing.
+most. The trial went on through the tree stage and global route:
+
+==========================================  ==================  ==================
+Stage, estimates                            pass 8              trial 8c
+==========================================  ==================  ==================
+scan_en, port to last enable (placement)    1,009 ps, 29 levels 538 ps, 8 levels
+Setup / hold after the tree stage           +5.4 / +10.0 ps     +6.0 / +10.0 ps
+Hold buffers at the tree stage              703                 592
+Setup after global route                    +5.3 ps             -6.2 ps, 91 endpoints
+Global route                                no overflow after   no overflow after
+                                            5 extra iterations  4, 1,437.1 mm
+==========================================  ==================  ==================
+
+The 91 endpoints after global route are egress output registers
+(``u_egress.g_out[1]``); the trial was not routed further.

@@ -137,8 +137,10 @@ columns.*
   `scan_en` at 1 in shift mode and does not see it. The scripts now build
   a planned tree after global placement (`scan_en_tree.tcl`, 16 enables a
   buffer, three levels); trial 8c's placement reads 538 ps from the port to
-  the last enable against pass 8's 1,009 ps (placement estimate). No routed
-  layout has it yet.
+  the last enable against pass 8's 1,009 ps (placement estimate), with 592
+  hold buffers at the tree stage (pass 8: 703), but -6.2 ps of setup on 91
+  egress output registers after global route where pass 8 read +5.3 ps. No
+  routed layout has it yet.
 - The flat timing check stopped in shift mode in pass 8's `make signoff`
   (a reference register's arrival read with `scan_en` held at 1, which left
   it no clock edge). It now reads the arrival with `scan_en` free, as it
