@@ -255,16 +255,17 @@ the last enable is 8 buffers deep and takes 538 ps, against 29 levels and
 levels of pass 8's chains, now meets a tree whose nets have 16 loads at
 most. The trial went on through the tree stage and global route:
 
-==========================================  ==================  ==================
-Stage, estimates                            pass 8              trial 8c
-==========================================  ==================  ==================
-scan_en, port to last enable (placement)    1,009 ps, 29 levels 538 ps, 8 levels
-Setup / hold after the tree stage           +5.4 / +10.0 ps     +6.0 / +10.0 ps
-Hold buffers at the tree stage              703                 592
-Setup after global route                    +5.3 ps             -6.2 ps, 91 endpoints
-Global route                                no overflow after   no overflow after
-                                            5 extra iterations  4, 1,437.1 mm
-==========================================  ==================  ==================
+==========================================  =====================  ======================
+Stage, estimates                            pass 8                 trial 8c
+==========================================  =====================  ======================
+scan_en, port to last enable (placement)    1,009 ps, 29 levels    538 ps, 8 levels
+Setup / hold after the tree stage           +5.4 / +10.0 ps        +6.0 / +10.0 ps
+Hold buffers at the tree stage              703                    592
+Setup after global route                    +5.3 ps                -6.2 ps, 91 endpoints
+Global route                                no overflow after 5    no overflow after 4
+                                            extra iterations       extra iterations,
+                                                                   1,437.1 mm
+==========================================  =====================  ======================
 
 The 91 endpoints after global route are egress output registers
 (``u_egress.g_out[1]``); the trial was not routed further.
