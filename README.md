@@ -40,6 +40,13 @@ Every figure below marked pass-8 comes from it.
   up to 68 buffer levels, which sign-off does not time (it holds
   `scan_en` at 1).
 
+Since pass 8 the scripts have changed in three places: `scan_en` gets a
+planned tree after global placement, the ECO's setup repair aims at 20 ps,
+and the flat check reads its shift-mode references with `scan_en` free.
+`make signoff` at the present commit therefore rebuilds the top from
+synthesis, and that build has not been run; its trials are in the run
+record.
+
 Run record *fri_engine pass 8* gives each miss's cause. signoff/pending is
 empty, so the top's verdict is FAIL rather than OPEN: no target has yet been
 missed by three different attempts, and none of these misses is listed.
