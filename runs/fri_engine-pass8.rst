@@ -51,7 +51,7 @@ Its log (``5_4_eco.log``)::
 The lanes' registers stood at 526 to 551 ps against the top's mean of 567.2
 ps (SS, late) before the lane-feed delay, 536 to 551 after it. Setup repair
 by sizing ended at +0.3 ps in the ECO's own view; the ECO's extraction after
-its route read -13.8 ps. The route ended without a marker after 5 passes
+its route read -13.8 ps. The route ended without a marker
 and without DRT-1231, so the retry did not fire.
 
 Sign-off
