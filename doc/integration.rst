@@ -243,22 +243,23 @@ Figures
 -------
 
 Every figure below will come from the release run, the sign-off run that ends
-in SIGNOFF PASS. Until then the table gives the present best figure and the
-run that made it. Run fri_engine pass-4b ended in SIGNOFF FAIL, and figures
-through the macros are estimates.
+in SIGNOFF PASS. Until then the table gives the latest whole run, fri_engine
+pass-8, the clean build, which ended in SIGNOFF FAIL. Figures through the
+macros are estimates. The hand-off views have not been collected from it.
 
 =========================  ==============================================  ============
-Figure                     Present best                                    Run
+Figure                     Latest                                          Run
 =========================  ==============================================  ============
 Outline                    726.84 x 363.42 um (264,148 um2)                fixed at RTL
                                                                            freeze
-Top cell area              6,469 um2, the lanes left out                   pass-4b
-Power on the workload      457.3 mW                                        pass-4b
-Setup slack at SS          -85.6 ps, 178 endpoints                         pass-4b
-Setup slack at TT          -6.3 ps, 3 endpoints                            pass-4b
-Setup slack at FF          +29.7 ps                                        pass-4b
-Hold slack, worst (FF)     +0.5 ps                                         pass-4b
-Drop, top's share          VDD 2.09%, VSS 2.12%, against 2.0%              pass-4b
-Round of a full tile and   268 and 9 cycles, on RTL and on the final       pass-4b
+Top cell area              6,122 um2, the lanes left out                   pass-8
+Power on the workload      459.9 mW, 437.2 mW of it in the 80 macros       pass-8
+Setup slack at SS          -16.8 ps (``scan_out[40]``), -10.5 ps inside    pass-8
+Setup slack at TT          +83.7 ps                                        pass-8
+Setup slack at FF          +144.6 ps                                       pass-8
+Hold slack, worst          +1.7 ps at SS, +5.4 ps at TT, +1.1 ps at FF     pass-8
+Port registers' skew       clk_core 37.8 ps, clk_fabric 37.7 ps at SS      pass-8
+Drop, top's share          VDD 1.822%, VSS 1.854%, against 2.0%            pass-8
+Round of a full tile and   268 and 9 cycles, on RTL and on the final       pass-8
 fold latency               netlists (``make engine-rate``)
 =========================  ==============================================  ============
