@@ -228,6 +228,15 @@ stays. The select net's slew and the wire ends stay open: the net wants a
 few strong buffers side by side rather than a chain, and the ECO's session should apply
 the flow's dont-use list.
 
+**Trial 8d, the ECO with the dont-use list.** From pass 8's routed database
+again, the ECO stage as committed after trial 8a (setup target 20 ps) and
+with the flow's dont-use list set in its session. The setup repair ended
+at +20.3 ps in its own view; the hold repair, without the HB cells, put in
+1,412 hold buffers where pass 8's put in 184. Its route stopped in its
+third pass with DRT-1231 at ``u_egress.g_entry[3].g_slot[1].stored[48]/D``,
+and the retry started a second route, which had not ended when this record
+was written. The dont-use change is not in the committed scripts.
+
 **Trial 8b, clock reach 30 um.** The tree stage's ``clock_reach.tcl`` gives
 a register farther than 40 um from its leaf buffer a buffer of its own; the
 trial took 30 um, from pass 8's placement. It put 72 registers on 32

@@ -130,7 +130,10 @@ columns.*
   bars and the ECO's session does not. The first two changes were taken
   out; the setup target of 20 ps stays, and no clean build has run with it.
   The select net wants a few strong buffers side by side, and the ECO's
-  session should apply the flow's dont-use list.
+  session should apply the flow's dont-use list. Trial 8d set the list in
+  the ECO: its hold repair then took 1,412 buffers (pass 8: 184), and its
+  route met DRT-1231 and had not ended at this writing; the change is not
+  in the scripts.
 - The clock slew needs a change at the tree stage. Trial 8b took the reach
   from 40 to 30 um: it put 72 registers on 32 buffers of their own, and
   `u_seq.first[1]`'s clock then arrived at 699 ps at FF against 374 ps at
