@@ -155,7 +155,7 @@ columns.*
   (a reference register's arrival read with `scan_en` held at 1, which left
   it no clock edge). It now reads the arrival with `scan_en` free, as it
   times shift mode, and fails with a message where a reference has no
-  arrival.
+  arrival. That message has not yet been seen to fire on a bad input.
 - The lanes' views give every input a 320 ps slew limit; the lanes' outputs
   still carry no capacitance limit in the views.
 - The ECO's lane-feed delay and lane-fed hold margin use func.sdc's numbers
@@ -178,7 +178,8 @@ columns.*
   routing session drops the router's patches. The ECO's route retry after
   DRT-1231 did not fire in pass 8.
 - The hand-off (`make handoff`) runs, but on a top that is not signed off;
-  its manifest says so. Release 1.0 waits for the top's sign-off.
+  its manifest says so, and it was last run on pass 4b, not on pass 8.
+  Release 1.0 waits for the top's sign-off.
 
 ## Building and testing
 
