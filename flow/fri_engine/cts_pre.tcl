@@ -40,3 +40,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 987 "$freed cells and nets of the out_ready tree freed for repair"
+
+# nets of many loads split into groups, each behind a buffer of its own
+source [file join $::env(ENGINE_ROOT) flow fri_engine fanout_split.tcl]

@@ -29,6 +29,9 @@
 # select net of 135 loads became a chain of five weak buffers (HB2xp67 and
 # HB3xp67 among them), the ECO's extraction read -76.5 ps of setup on it,
 # and hold read -5.6 ps at an ingress register; both changes were dropped.
+# Since then the session applies the flow's dont-use list for this repair
+# (eco_top_dont_use in eco_top.tcl), and nets of more than 48 loads are split
+# into groups before the tree (fanout_split.tcl).
 set ::eco_electrical_margin 10
 
 # the pins over a limit, as report_check_types lists them
@@ -220,6 +223,7 @@ proc eco_electrical {} {
     # wire length stay bounded as well. scan_en is held constant in every mode that
     # sign-off times, so its tree's delay does not count.
     set_max_fanout 16 [current_design]
+    eco_top_dont_use 0
     repair_design -slew_margin $margin -cap_margin $margin -max_wire_length 60 -verbose
     eco_top_relock $locked
     foreach net $kept {

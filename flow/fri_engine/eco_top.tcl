@@ -132,8 +132,25 @@ proc eco_top_lane_fed_clock_pins {} {
     return $pins
 }
 
+# The flow's stage scripts each set the flow's dont-use list, and a session
+# started through the flow's run target, as this one is, does not: up to pass
+# 8 the ECO's repairs chose from every cell. In trial 8a repair_design chained
+# the crossbar's select net of 135 loads through HB2xp67 and HB3xp67 cells
+# (-76.5 ps of setup). The list holds here for sizing and for slew repair.
+# The hold repair alone gets the HB delay cells back, as every ECO up to pass
+# 8 had them (pass 8: 184 hold buffers); trial 8d, with the list also over
+# the hold repair, needed 1,412 and its route stopped at DRT-1231.
+set ::eco_top_hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc eco_top_dont_use {for_hold} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    if {$for_hold} {
+        unset_dont_use $::eco_top_hold_cells
+    }
+}
+
 rename ::repair_timing ::eco_top_repair_timing
 proc ::repair_timing {args} {
+    eco_top_dont_use [expr {"-hold" in $args}]
     if {"-setup" in $args} {
         foreach flag {-skip_buffer_removal -skip_buffering} {
             if {$flag ni $args} {
@@ -154,6 +171,7 @@ proc ::repair_timing {args} {
     utl::info FLW 937 "repair_timing $args, [expr {[llength $locked] / 2}] locked cells free for it"
     ::eco_top_repair_timing {*}$args
     eco_top_relock $locked
+    eco_top_dont_use 0
     if {[llength $lane_fed]} {
         unset_clock_uncertainty -setup -hold $lane_fed
         utl::info FLW 1042 [format "the SDC's hold uncertainty again, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -62,7 +62,7 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.hash
 
 $(ENGINE)/place_gp.hash: FORCE $(ENGINE)/floorplan.odb
 	@$(HASH) $@ $(ENGINE)/floorplan.odb $(addprefix flow/fri_engine/,global_place_post.tcl port_strips.tcl strip_census.tcl ready_tree.tcl scan_en_tree.tcl) \
-		flow/common/scan_stitch.tcl $(ENGINE_INPUTS)
+		flow/common/scan_stitch.tcl flow/common/bisect.tcl $(ENGINE_INPUTS)
 
 $(ENGINE)/place_gp.odb: $(ENGINE)/place_gp.hash
 	$(ENGINE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -80,8 +80,8 @@ $(ENGINE)/place.odb: $(ENGINE)/place.hash
 
 # clock tree with the lanes' feeds, and repair against the built tree
 $(ENGINE)/cts.hash: FORCE $(ENGINE)/place.odb
-	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl clock_buffers.tcl clock_reach.tcl clock_late.tcl clock_balance.tcl clock_feeds.tcl scan_reorder.tcl strip_census.tcl) \
-		$(LANE_VIEWS)/fri_lane_slow.latency $(ENGINE_INPUTS)
+	@$(HASH) $@ $(ENGINE)/place.odb $(addprefix flow/fri_engine/,cts_pre.tcl cts_post.tcl fanout_split.tcl clock_buffers.tcl clock_reach.tcl clock_late.tcl clock_balance.tcl clock_feeds.tcl scan_reorder.tcl strip_census.tcl) \
+		flow/common/bisect.tcl $(LANE_VIEWS)/fri_lane_slow.latency $(ENGINE_INPUTS)
 
 $(ENGINE)/cts.odb: $(ENGINE)/cts.hash
 	$(ENGINE_ORFS) do-4_1_cts do-4_cts

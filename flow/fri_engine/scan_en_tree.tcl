@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set scan_en_dbu [$block getDbUnitsPerMicron]
 set scan_en_fanout 16
 set scan_en_masters {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+source [file join $::env(ENGINE_ROOT) flow common bisect.tcl]
 
 proc scan_en_output {inst} {
     foreach iterm [$inst getITerms] {
@@ -23,35 +24,6 @@ proc scan_en_output {inst} {
         }
     }
     return NULL
-}
-
-# the items' groups of at most cap, each group a list of {iterm x y}: split
-# along the longer side at a multiple of cap, so that groups come out full
-proc scan_en_bisect {items cap} {
-    set count [llength $items]
-    if {$count <= $cap} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $index $items]
-    set groups [expr {($count + $cap - 1) / $cap}]
-    set split [expr {(($groups + 1) / 2) * $cap}]
-    return [concat [scan_en_bisect [lrange $sorted 0 [expr {$split - 1}]] $cap] \
-                   [scan_en_bisect [lrange $sorted $split end] $cap]]
-}
-
-proc scan_en_pin_item {iterm} {
-    set box [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $iterm $x $y]
 }
 
 # root: the net behind the chain of single-load buffers from the port
@@ -126,7 +98,7 @@ if {![llength $sinks]} {
 }
 
 # levels, from the enables up
-set items [lmap iterm $sinks {scan_en_pin_item $iterm}]
+set items [lmap iterm $sinks {bisect_pin_item $iterm}]
 set level 0
 set created 0
 while {[llength $items] > $scan_en_fanout} {
@@ -137,17 +109,10 @@ while {[llength $items] > $scan_en_fanout} {
     }
     set next {}
     set index 0
-    foreach group [scan_en_bisect $items $scan_en_fanout] {
+    foreach group [bisect_groups $items $scan_en_fanout] {
         set name scan_en_tree_${level}_$index
         incr index
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach item $group {
-            set sum_x [expr {$sum_x + [lindex $item 1]}]
-            set sum_y [expr {$sum_y + [lindex $item 2]}]
-        }
-        set x [expr {round($sum_x / [llength $group])}]
-        set y [expr {round($sum_y / [llength $group])}]
+        lassign [bisect_centre $group] x y
         if {[$block findInst $name] ne "NULL"} {
             utl::error FLW 1065 "instance $name is there already, so the scan_en tree was built before"
         }
