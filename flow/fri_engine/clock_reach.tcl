@@ -10,7 +10,15 @@
 # buffer at its centre, driven from the leaf buffer's own input, so that it
 # takes the leaf's place in the tree rather than adding a level. The
 # balancing that follows treats the new buffers as leaves.
-set reach_um 40
+#
+# Pass 8's sign-off read a clock slew of 68.4 ps at TT (at most 60) at
+# u_seq.sts_read[7], 39.5 um from its leaf buffer, one of two pins over, at a
+# reach of 40 um. Trial 8b at 30 um broke hold at the tree stage (-76.4 ps
+# after its repair). Trial 9C at 35 um, from trial 9A's placement, put 56
+# registers on 29 buffers (40 um: 49 on 25), left no register over 35 um
+# from its leaf (40 um: 7), and its tree stage read +6.4 / +10.1 ps with 614
+# hold buffers (40 um: +6.0 / +10.0, 592).
+set reach_um 35
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$reach_um * $dbu}]
