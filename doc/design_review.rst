@@ -407,10 +407,14 @@ top-level testbench, selected with ``+test=`` (for example
        constraints leave 5 ns inside the block. Sign-off holds ``scan_en`` at
        1 in shift mode and does not time the tree.
      - medium
-     - None yet. The tree needs a planned shape of a few levels, built at
-       placement like the ``out_ready`` tree (R21), with the ECO mending only
-       its slew.
-     - ``make check-flat-timing``, shift mode: -468.06 ps at SS on pass 8
+     - A planned tree after global placement (``scan_en_tree.tcl``): the
+       enables split by recursive bisection into groups of 16, each behind a
+       buffer at its centre, in three levels (494 BUFx4f, 31 BUFx12f, 2
+       BUFx16f behind the spine-edge buffer). The ECO mends its slew only.
+     - ``make check-flat-timing``, shift mode: -468.06 ps at SS on pass 8;
+       trial 8c at placement: 538 ps from the port to the last enable, 8
+       buffers deep (pass 8: 1,009 ps, 29 levels); trial 9's placement built
+       the same three levels
    * - R33
      - The ECO's repair judges the nets it changes on placement estimates over
        the routed SPEF, and left internal nets over the slew limit by a rule
@@ -420,9 +424,14 @@ top-level testbench, selected with ``+test=`` (for example
        behind a BUFx10 slewed 492 ps at its far loads, on the wire's
        resistance.
      - medium
-     - The repair aims 20 ps above zero. The slew of the select net is open:
-       trial 8a's ``repair_design`` made it a chain of five weak buffers and
-       lost 76.5 ps of setup, so it wants a few strong buffers side by side,
-       and the ECO's session should apply the flow's dont-use list.
-     - trial 8a on pass 8's routed database (its record); no clean build with
-       the 20 ps target yet
+     - The repair aims 20 ps above zero. Before the tree, every internal
+       net of more than 48 loads is split by recursive bisection into groups
+       of at most 24 nearby loads, each behind a BUFx6f at its centre
+       (``fanout_split.tcl``): a few strong buffers side by side, where
+       trial 8a's ``repair_design`` had made the select net a chain of five
+       weak buffers and lost 76.5 ps of setup. The ECO's session applies the
+       flow's dont-use list to its sizing and slew repair, and frees only the
+       HB delay cells for its hold repair.
+     - trial 8a on pass 8's routed database (its record); trial 9 through
+       global route (59 nets split with 198 buffers, the select net into 6
+       groups; no overflow, -3.0 ps *est.*)
