@@ -5,7 +5,7 @@ The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Only faults that could be shown with a failing case were kept. Each was then fixed
-in the *Umangite-FRI specification*, or kept with a reason. R14 to R33 came up
+in the *Umangite-FRI specification*, or kept with a reason. R14 to R34 came up
 later and were reviewed the same way, and any later change to the architecture
 is added here too.
 
@@ -434,4 +434,18 @@ top-level testbench, selected with ``+test=`` (for example
        HB delay cells for its hold repair.
      - trial 8a on pass 8's routed database (its record); trial 9 through
        global route (59 nets split with 198 buffers, the select net into 6
-       groups; no overflow, -3.0 ps *est.*)
+       groups; no overflow, -3.0 ps *est.*); pass 9's routed database, read
+       in a probe session before the ECO: no split net over the limit, 72
+       pins over it on 38 other nets
+   * - R34
+     - A planned tree's trunk on the thinnest layers. In trial 9C's and pass
+       9's global route the ``out_ready`` tree's wire from ``out_ready_root``
+       to ``out_ready_west_1`` runs 66 um of its 82 um on M2 (37.2 ps of
+       wire at SS on the estimate), where trial 9A routed it on M5 and M6
+       (14.7 ps); the egress registers behind it read -26.5 ps of setup, TNS
+       -2,096.7 ps, after global route. Nothing assigns the planned trees'
+       trunks (``out_ready``, ``scan_en``) a layer range.
+     - medium
+     - None yet. A layer range for those nets at global route, or a
+       non-default rule, would keep them off M2 and M3.
+     - the two global routes' guides (run record *fri_engine pass 9*)

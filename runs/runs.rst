@@ -13,7 +13,10 @@ configuration pointed at its build folder, not recorded; its hold is at FF
 and its DRC column gives the router's markers only. Pass 7 continues trial
 6b's build folder; its ECO row gives the repair's own view on the rewritten
 SPEF, before a route that stopped with DRT-1231 (marked so under DRC).
-Trial 7b ran on 8 threads. Pass 8 is the clean build, ``make signoff``
+Trial 7b ran on 8 threads. For trials 9A to 9C, hold is that after the
+tree stage; 9B was stopped in global route. Pass 9's row is its ECO's
+entry on the routed extraction (the route's markers: 0), while its ECO
+route ran. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -58,6 +61,10 @@ fri_engine pass-7 (route)      detailed route  --              --            -- 
 fri_engine pass-7 (ECO)        ECO repair      +2.7 *est.*     --            +5.0 *est.*    --        DRT-1231   --
 fri_engine trial 7b            global route    +5.3 *est.*     0             +10.0 *est.*   0         --         --
 fri_engine pass-8 (clean)      sign-off        -16.8           -38.1         +1.1           0         0          6,122
+fri_engine trial 9A (split)    global route    -3.0 *est.*     -15           +10.0 *est.*   0         --         --
+fri_engine trial 9B (diam.)    clock tree      -51.0 *est.*    --            +10.0 *est.*   stopped   --         --
+fri_engine trial 9C (reach)    global route    -26.5 *est.*    -2,097        +10.1 *est.*   0         --         --
+fri_engine pass-9 (clean)      ECO route       +6.4            --            -79.5          0         0 router   --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -68,5 +75,5 @@ global route*, *fri_engine passes 3 and 4: ports through the channel mouths,
 routing to GDS* (pass 4b included), *fri_engine pass 5: port strips, scan
 order and the ready tree*, *fri_engine pass 6: the strips' legalization and
 M7 over the lanes*, *fri_engine pass 7: the ECO's view of what it changes,
-and the lanes' clock*, *fri_engine pass 8: the clean build*, and the cell counts in *First synthesis and the
+and the lanes' clock*, *fri_engine pass 8: the clean build*, *fri_engine pass 9: the clean build* (trials 9A to 9C included), and the cell counts in *First synthesis and the
 lane count*.

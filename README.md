@@ -15,12 +15,13 @@ multiplier in the band between them.*
 
 **Status.** fri_lane is signed off. fri_engine, the top, is not.
 
-The clean build, run *fri_engine pass-8*, is `make signoff` on a clean
-checkout with an empty build folder, at commit `529476f` (started at
-`dd042bc`; the commit between them empties signoff/pending, which no stage
-reads before the sign-off runs). The lane's flow ran on 8 threads and the
-top's on 12; the whole target took 3 h 43 min to the end of the own checks.
-Every figure below marked pass-8 comes from it.
+The latest whole sign-off of the top is run *fri_engine pass-8*, a clean
+build: `make signoff` on a clean checkout with an empty build folder, at
+commit `529476f` (started at `dd042bc`; the commit between them empties
+signoff/pending, which no stage reads before the sign-off runs). The lane's
+flow ran on 8 threads and the top's on 12; the whole target took 3 h 43 min
+to the end of the own checks. Every figure below marked pass-8 comes from
+it.
 
 - fri_lane: SIGNOFF PASS, with run fri_lane pass-5's figures again to the
   last digit of runs/signoff.csv.
@@ -29,25 +30,37 @@ Every figure below marked pass-8 comes from it.
   setup at SS by 10.5 ps on 3 endpoints and by 16.8 ps at the output
   `scan_out[40]`; clock slew at TT 68.4 ps against 60 ps on 2 register
   pins; slew over 320 ps on 143 pins at SS, 135 of them on one net. Hold,
-  port skew, capacitance and IR drop now pass.
+  port skew, capacitance and IR drop pass.
 - Own checks on the pass-8 layouts: scan shift and chain trace, four-state
   simulation, netlist rate, scan-input proof, mutant equivalence, the
   figures check (utilization, channels, SLVT, IR sum) and the checks' own
   tests pass. Flat timing fails: in func mode it reads sign-off's two setup
   misses to the digit and holds core skew to 80.1 ps at SS and 64.8 ps at
-  FF. In shift mode the check itself stopped on a Tcl error; run again
-  after the fix, it finds `scan_en` 468 ps late at SS, through a tree of
-  up to 68 buffer levels, which sign-off does not time (it holds
-  `scan_en` at 1).
+  FF. In shift mode (the check run again after a fix) it finds `scan_en`
+  468 ps late at SS, through a tree of up to 68 buffer levels, which
+  sign-off does not time (it holds `scan_en` at 1).
 
-Since pass 8 the scripts have changed in three places: `scan_en` gets a
-planned tree after global placement, the ECO's setup repair aims at 20 ps,
-and the flat check reads its shift-mode references with `scan_en` free.
-`make signoff` at the present commit therefore rebuilds the top from
-synthesis, and that build has not been run; its trials are in the run
-record.
+The next clean build, run *fri_engine pass-9*, is `make signoff` at commit
+`3fa3bcf`, started at 00:29 UTC on 2026-12-28 on a machine with no earlier build. It
+carries four changes to the top's flow: a planned `scan_en` tree after
+global placement, nets of more than 48 loads split into groups before the
+clock tree (pass 8's 135 slew pins stood on one such net), a clock reach of
+35 um (for the clock slew at TT), and an ECO that aims its setup repair at
+20 ps and applies the flow's dont-use list. Its figures so far (run record
+*fri_engine pass 9*):
 
-Run record *fri_engine pass 8* gives each miss's cause. signoff/pending is
+- fri_lane: SIGNOFF PASS again, pass-5's figures to the digit.
+- fri_engine: detailed route without a marker; setup +6.4 ps at SS on the
+  routed extraction at the ECO's entry (pass 8: -72.6 ps), hold -79.5 ps
+  before the ECO's hold repair. A probe session of our own on the routed
+  database counted 72 pins over the slew limit at SS on 38 nets (pass 8's
+  sign-off: 143), none of them on a split net: the ends of 17 port wires
+  over lanes and internal nets behind weak drivers.
+- The ECO's route met DRT-1231 twice and was in its third attempt when
+  this was written; the top's final stage, sign-off and the own checks of
+  pass 9 had not run.
+
+Run record *fri_engine pass 8* gives each of its misses' causes. signoff/pending is
 empty, so the top's verdict is FAIL rather than OPEN: no target has yet been
 missed by three different attempts, and none of these misses is listed.
 
@@ -111,51 +124,46 @@ columns.*
 
 ## Open items
 
-- The top is not signed off. Pass 8's four misses and their causes (run
-  record *fri_engine pass 8*):
+- The top is not signed off. Pass 8's four misses, their causes (run record
+  *fri_engine pass 8*) and where pass 9 stands on each:
   - slew on 143 pins at SS: one select net of 135 AO22 loads behind a
-    BUFx10, whose far loads slew 492 ps on the wire's resistance, and the
-    ends of 8 wires that cross a lane. The ECO repaired no internal net.
-  - setup at SS, -10.5 ps on 3 endpoints into egress output slot 3 from
-    `u_egress.read_select[2]`, which launches through a late leaf, and
-    -16.8 ps at `scan_out[40]` behind a BUFx2 port buffer. The ECO's
-    repair aimed at 0 ps and saw both met.
-  - clock slew at TT, 68.4 ps on 2 registers 35 to 40 um from their leaf
-    buffer; the tree stage gives a register its own buffer only beyond 40 um.
-- Trial 8a tried the ECO with larger drivers for the wires over lanes,
-  repair of the internal nets inside the spine and a setup target of 20 ps,
-  on pass 8's routed database. Its extraction after the route read -76.5
-  ps: the repair made the crossbar's 135-load select net a chain of five
-  buffers, HB2xp67 and HB3xp67 among them, which the flow's dont-use list
-  bars and the ECO's session does not. The first two changes were taken
-  out; the setup target of 20 ps stays, and no clean build has run with it.
-  The select net wants a few strong buffers side by side, and the ECO's
-  session should apply the flow's dont-use list. Trial 8d set the list in
-  the ECO: its hold repair then took 1,412 buffers (pass 8: 184), and its
-  route met DRT-1231 and had not ended at this writing; the change is not
-  in the scripts.
-- The clock slew needs a change at the tree stage. Trial 8b took the reach
-  from 40 to 30 um: it put 72 registers on 32 buffers of their own, and
-  `u_seq.first[1]`'s clock then arrived at 699 ps at FF against 374 ps at
-  the register that feeds it (placement estimate); the tree stage's hold
-  repair stopped at -76.4 ps (RSZ-0064). The trial was stopped at global
-  route and the reach stays at 40 um.
-- `scan_en` misses setup by 468 ps at SS in the flat check's shift mode
-  (pass 8's layouts, the check run again after its fix). The placement
-  stage's repair built the tree as chains of fanout buffers, and the ECO's
-  slew repair deepened them to 68 levels over 7,899 enables. Sign-off holds
-  `scan_en` at 1 in shift mode and does not see it. The scripts now build
-  a planned tree after global placement (`scan_en_tree.tcl`, 16 enables a
-  buffer, three levels); trial 8c's placement reads 538 ps from the port to
-  the last enable against pass 8's 1,009 ps (placement estimate), with 592
-  hold buffers at the tree stage (pass 8: 703), but -6.2 ps of setup on 91
-  egress output registers after global route where pass 8 read +5.3 ps. No
-  routed layout has it yet.
-- The flat timing check stopped in shift mode in pass 8's `make signoff`
-  (a reference register's arrival read with `scan_en` held at 1, which left
-  it no clock edge). It now reads the arrival with `scan_en` free, as it
-  times shift mode, and fails with a message where a reference has no
-  arrival. That message has not yet been seen to fire on a bad input.
+    BUFx10, and the ends of 8 wires that cross a lane. Pass 9 splits every
+    net of more than 48 loads into groups behind BUFx6f buffers before the
+    tree (59 nets, 198 buffers); on its routed database (probe session,
+    before the ECO) no split net is over the limit, but 72 pins on 38 other
+    nets are: 17 ends of port wires over lanes behind BUFx12f drivers, and
+    internal nets behind weak drivers (BUFx2 to BUFx5, register outputs,
+    OR5x1), worst 396.2 ps. The flow's repair judged them on estimates
+    under the limit, and the ECO repairs `scan_en`'s tree alone. A repair
+    margin at the flow's stages, and the ECO's repair of internal nets now
+    that its session applies the dont-use list, are the next steps; neither
+    is in the scripts.
+  - setup at SS, -10.5 ps on 3 endpoints and -16.8 ps at `scan_out[40]`,
+    with the ECO aiming at 0 ps. Pass 9's ECO aims at 20 ps; its entry on
+    the routed extraction read +6.4 ps.
+  - clock slew at TT, 68.4 ps on 2 registers up to 40 um from their leaf
+    buffer. Pass 9 gives every register beyond 35 um a buffer of its own
+    (trial 9C: none left beyond 35 um, hold held at the tree stage), not
+    yet judged by a sign-off run. Trial 8b at 30 um broke hold, trial 9B (a
+    smaller sink cluster diameter) spread the leaves over 105 ps.
+- The ECO's route on pass 9 met DRT-1231 at a register's scan enable twice;
+  each retry starts from the previous attempt's wiring, and the third began
+  with 4,691 markers after its first pass (the first attempt had 102 at
+  10%). The retry limit is three attempts.
+- Pass 9's global route put 66 um of the `out_ready` tree's trunk (from
+  `out_ready_root` to `out_ready_west_1`) on M2, 37.2 ps of wire against
+  14.7 ps in trial 9A where it ran on M5 and M6; the global route read
+  -26.5 ps there (TNS -2,096.7 ps over the egress registers). The planned
+  trees' trunks have no layer assignment.
+- `scan_en` missed setup by 468 ps at SS in the flat check's shift mode on
+  pass 8's layouts, through chains of up to 68 buffer levels; sign-off
+  holds `scan_en` at 1 in shift mode and does not see it. Pass 9 carries
+  the planned tree (three levels, 16 enables a buffer; 538 ps from the port
+  to the last enable at placement in trial 8c); no flat check has run on
+  it yet.
+- The flat timing check's message for a reference without an arrival (added
+  after pass 8's shift-mode crash) has not yet been seen to fire on a bad
+  input.
 - The lanes' views give every input a 320 ps slew limit; the lanes' outputs
   still carry no capacitance limit in the views.
 - The ECO's lane-feed delay and lane-fed hold margin use func.sdc's numbers
@@ -175,10 +183,11 @@ columns.*
   rebuffering move (RSZ-0074), so setup repair runs by sizing and swaps
   alone; locked cells are freed for the repair (ODB-0359); and the top reads
   parasitics extracted in a session of their own, since extraction in the
-  routing session drops the router's patches. The ECO's route retry after
-  DRT-1231 did not fire in pass 8.
+  routing session drops the router's patches. The session sets the flow's
+  dont-use list itself (the flow's `run` target does not), with the HB
+  delay cells freed for the hold repair alone.
 - The hand-off (`make handoff`) runs, but on a top that is not signed off;
-  its manifest says so, and it was last run on pass 4b, not on pass 8.
+  its manifest says so, and it was last run on pass 4b, not on pass 8 or 9.
   Release 1.0 waits for the top's sign-off.
 
 ## Building and testing
