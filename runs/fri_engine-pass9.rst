@@ -45,6 +45,8 @@ fri_engine global route                01:32      -26.5 *est.* (TNS -2,096.7), n
                                                   after 4 extra iterations, 1,435.8 mm
 fri_engine detailed route and fill     02:52      0 markers after 5 passes, 1,353.3 mm,
                                                   76 minutes
+fri_engine ECO stage                   04:45      exit +10.9 / +0.2 (its extraction); route
+                                                  left 1,943 markers after 3 attempts
 =====================================  =========  ============================================
 
 The stages up to global route gave trial 9C's figures to the digit (9C ran
@@ -81,13 +83,33 @@ over the rest. The ECO's route met DRT-1231 twice, each time at the scan
 enable of a register, and each retry started from the previous attempt's
 wiring: the first attempt stopped at 10% of its first pass with 102
 markers, the second at 60% with 1,660, and the third ended its first pass
-with 4,691 markers and went on: 2,720 after its second pass, 2,706 at 60%
-of its third at 04:27 UTC.
+with 4,691 markers and went on. Its passes left 2,720, 2,708, 1,971 and
+then 1,943 markers, and the 1,943 stayed through the remaining passes, each
+of which took under a second, to the router's last::
 
-When this record was written the ECO's third route attempt had not ended,
-so the top's final stage, its sign-off run and the own checks of pass 9 had
-not run; ``make signoff`` was left running. Pass 9 has no sign-off figure
-of the top, and pass 8's stay the latest in runs/signoff.csv.
+    [INFO DRT-0199]   Number of violations = 1943.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO FLW-0933] ECO exit: setup 10.9 ps, hold 0.2 ps
+
+The ECO stage ended at 04:45 UTC without an error, so ``make`` went on to
+the final stage with those markers in the layout. By its report
+(``5_4_eco_drc.rpt``), 564 involve VDD or VSS, 255 lie on one signal net
+and 1,124 between two signal nets; shorts lead on M2 (382), M4 (171) and M3
+(159).
+They lie along the whole spine, not at the two cells that stopped the
+first attempts. The ECO's own extraction after that route read +10.9 ps of
+setup and +0.2 ps of hold, on a layout that is not clean.
+
+Pass 8's ECO route, with the same retry, had ended on its first attempt.
+The retry destroys the wires of the named cell's nets and calls the router
+again on the database as the failed attempt left it; here that state grew
+from 102 markers to 4,691 over three attempts.
+
+When this record was written the top's final stage had started; its
+sign-off run and the own checks of pass 9 had not run, and ``make
+signoff`` was left running. With 1,943 routing markers the layout cannot
+pass sign-off's routing and DRC checks. Pass 9 has no sign-off figure of
+the top, and pass 8's stay the latest in runs/signoff.csv.
 
 Slew on the routed database, before the ECO
 --------------------------------------------

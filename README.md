@@ -56,9 +56,13 @@ clock tree (pass 8's 135 slew pins stood on one such net), a clock reach of
   database counted 72 pins over the slew limit at SS on 38 nets (pass 8's
   sign-off: 143), none of them on a split net: the ends of 17 port wires
   over lanes and internal nets behind weak drivers.
-- The ECO's route met DRT-1231 twice and was in its third attempt when
-  this was written; the top's final stage, sign-off and the own checks of
-  pass 9 had not run.
+- The ECO's route met DRT-1231 twice; each retry started from the failed
+  attempt's wiring, and the third attempt ended with 1,943 routing markers
+  along the whole spine (the ECO's own extraction: setup +10.9 ps, hold
+  +0.2 ps). The stage raised no error, so the final stage went on; with
+  those markers the layout cannot pass sign-off's routing and DRC checks.
+  The top's sign-off and the own checks of pass 9 had not run when this
+  was written.
 
 Run record *fri_engine pass 8* gives each of its misses' causes. signoff/pending is
 empty, so the top's verdict is FAIL rather than OPEN: no target has yet been
@@ -147,9 +151,11 @@ columns.*
     yet judged by a sign-off run. Trial 8b at 30 um broke hold, trial 9B (a
     smaller sink cluster diameter) spread the leaves over 105 ps.
 - The ECO's route on pass 9 met DRT-1231 at a register's scan enable twice;
-  each retry starts from the previous attempt's wiring, and the third began
-  with 4,691 markers after its first pass (the first attempt had 102 at
-  10%). The retry limit is three attempts.
+  each retry starts from the previous attempt's wiring, which grew from 102
+  markers to 4,691 over the attempts, and the third attempt's router ended
+  with 1,943 that it no longer reduced. The retry must start from the
+  ECO's database before the route, or reroute every wire on the kept
+  guides; and a route that ends with markers must stop the stage.
 - Pass 9's global route put 66 um of the `out_ready` tree's trunk (from
   `out_ready_root` to `out_ready_west_1`) on M2, 37.2 ps of wire against
   14.7 ps in trial 9A where it ran on M5 and M6; the global route read
