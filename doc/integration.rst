@@ -244,22 +244,23 @@ Figures
 
 Every figure below will come from the release run, the sign-off run that ends
 in SIGNOFF PASS. Until then the table gives the latest whole run, fri_engine
-pass-8, the clean build, which ended in SIGNOFF FAIL. Figures through the
-macros are estimates. The hand-off views have not been collected from it.
+pass-9, the clean build, which ended in SIGNOFF FAIL on slew alone. Figures
+through the macros are estimates. The hand-off views have not been collected
+from it.
 
 =========================  ==============================================  ============
 Figure                     Latest                                          Run
 =========================  ==============================================  ============
 Outline                    726.84 x 363.42 um (264,148 um2)                fixed at RTL
                                                                            freeze
-Top cell area              6,122 um2, the lanes left out                   pass-8
-Power on the workload      459.9 mW, 437.2 mW of it in the 80 macros       pass-8
-Setup slack at SS          -16.8 ps (``scan_out[40]``), -10.5 ps inside    pass-8
-Setup slack at TT          +83.7 ps                                        pass-8
-Setup slack at FF          +144.6 ps                                       pass-8
-Hold slack, worst          +1.7 ps at SS, +5.4 ps at TT, +1.1 ps at FF     pass-8
-Port registers' skew       clk_core 37.8 ps, clk_fabric 37.7 ps at SS      pass-8
-Drop, top's share          VDD 1.822%, VSS 1.854%, against 2.0%            pass-8
-Round of a full tile and   268 and 9 cycles, on RTL and on the final       pass-8
-fold latency               netlists (``make engine-rate``)
+Top cell area              6,144 um2, the lanes left out                   pass-9
+Power on the workload      459.8 mW, 437.2 mW of it in the 80 macros       pass-9
+Setup slack at SS          +10.9 ps inside, +17.8 ps at the outputs        pass-9
+Setup slack at TT          +132.5 ps inside, +85.5 ps at the outputs       pass-9
+Setup slack at FF          +179.4 ps inside, +123.2 ps at the outputs      pass-9
+Hold slack, worst          +0.2 ps at SS, +4.2 ps at TT, +1.4 ps at FF     pass-9
+Port registers' skew       clk_core 42.9 ps, clk_fabric 33.7 ps at SS      pass-9
+Drop, top's share          VDD 1.822%, VSS 1.854%, against 2.0%            pass-9
+Round of a full tile and   268 and 9 cycles, on RTL and on pass 8's        pass-8
+fold latency               final netlists (``make engine-rate``)
 =========================  ==============================================  ============

@@ -46,7 +46,9 @@ fri_engine global route                01:32      -26.5 *est.* (TNS -2,096.7), n
 fri_engine detailed route and fill     02:52      0 markers after 5 passes, 1,353.3 mm,
                                                   76 minutes
 fri_engine ECO stage                   04:45      exit +10.9 / +0.2 (its extraction); route
-                                                  left 1,943 markers after 3 attempts
+                                                  left 1,943 router markers after 3 attempts
+fri_engine final stage                 04:50
+fri_engine sign-off                    05:33      SIGNOFF FAIL: 28 passed; electrical
 =====================================  =========  ============================================
 
 The stages up to global route gave trial 9C's figures to the digit (9C ran
@@ -92,24 +94,68 @@ of which took under a second, to the router's last::
     [INFO FLW-0933] ECO exit: setup 10.9 ps, hold 0.2 ps
 
 The ECO stage ended at 04:45 UTC without an error, so ``make`` went on to
-the final stage with those markers in the layout. By its report
+the final stage with those markers in the router's report. By that report
 (``5_4_eco_drc.rpt``), 564 involve VDD or VSS, 255 lie on one signal net
 and 1,124 between two signal nets; shorts lead on M2 (382), M4 (171) and M3
 (159).
 They lie along the whole spine, not at the two cells that stopped the
 first attempts. The ECO's own extraction after that route read +10.9 ps of
-setup and +0.2 ps of hold, on a layout that is not clean.
+setup and +0.2 ps of hold.
 
 Pass 8's ECO route, with the same retry, had ended on its first attempt.
 The retry destroys the wires of the named cell's nets and calls the router
 again on the database as the failed attempt left it; here that state grew
 from 102 markers to 4,691 over three attempts.
 
-When this record was written the top's final stage had started; its
-sign-off run and the own checks of pass 9 had not run, and ``make
-signoff`` was left running. With 1,943 routing markers the layout cannot
-pass sign-off's routing and DRC checks. Pass 9 has no sign-off figure of
-the top, and pass 8's stay the latest in runs/signoff.csv.
+The final stage and the top's sign-off ran after it. Sign-off's routing
+check (opens, shorts, routing rules) and its DRC deck found no marker on
+the final layout, and sign-off counted 0 router violations in its figures;
+the 1,943 markers are the router's own report of its last pass, which was
+not traced further.
+
+Sign-off
+--------
+
+``signoff run signoff/fri_engine.toml --record`` (from 04:50 UTC):
+**SIGNOFF FAIL**, 28 checks passed; failed: electrical.
+
+========================================  =======================================================
+Item                                      Figure (pass 8 in brackets)
+========================================  =======================================================
+Setup at SS (func)                        +10.9 ps, ``u_seq.partner_level[0]`` to
+                                          ``u_xbar.g_lane[2].data[117]`` (-10.5)
+Output setup at SS (func)                 +17.8 ps, ``scan_out[8]`` (-16.8 at ``scan_out[40]``)
+Setup at TT / FF                          +132.5 / +179.4 ps (+107.8 / +154.3)
+Hold at SS / TT / FF                      +0.2 / +4.2 / +1.4 ps (+1.7 / +5.4 / +1.1)
+Clock slew at TT                          39.0 ps at ``u_seq.lane_done_q[7]``, no pin over 60
+                                          (68.4, 2 pins over)
+Port skew, clk_core / clk_fabric at SS    42.9 / 33.7 ps (at most 45.5 / 50) (37.8 / 37.7)
+Slew at SS / TT / FF                      71 / 15 / 11 pins over 320 ps; worst 396.2 ps at SS
+                                          (143 / 121 / 129; 492.5)
+Capacitance                               no pin over
+IR drop, VDD / VSS                        1.822% / 1.854% (the same)
+DRC, LVS, routing                         no marker, LVS pass, 0 opens and shorts
+Power on the workload                     459.8 mW (459.9)
+Cell area                                 6,144.1 um2 (6,122.4)
+Die area                                  264,148 um2, within its goal
+========================================  =======================================================
+
+The 71 slew pins at SS are the pins that the probe session read on the
+routed database before the ECO (below), to the same worst pin and figure:
+the ECO repairs ``scan_en``'s tree alone, so they came through it
+unchanged. The shift mode's slew items give the same pins. ``--record``
+wrote the top's 18 figures of this run into runs/signoff.csv in place of
+pass 8's; the lane's 17 are unchanged.
+
+When this record was written the project's own checks of pass 9 were
+running.
+
+.. figure:: img/fri_engine_pass9_layout.png
+
+   The final layout of pass 9, drawn by ``flow/fri_engine/layout_images.tcl``
+   (the script of ``make engine-images``) from the final database while the
+   own checks ran; the spine's centre and the south strip were drawn too
+   and are not committed.
 
 Slew on the routed database, before the ECO
 --------------------------------------------

@@ -14,9 +14,10 @@ and its DRC column gives the router's markers only. Pass 7 continues trial
 6b's build folder; its ECO row gives the repair's own view on the rewritten
 SPEF, before a route that stopped with DRT-1231 (marked so under DRC).
 Trial 7b ran on 8 threads. For trials 9A to 9C, hold is that after the
-tree stage; 9B was stopped in global route. Pass 9's row is its ECO's
-exit on the ECO's own extraction, after a route that left 1,943 markers
-(its detailed route before the ECO had none). Pass 8 is the clean build, ``make signoff``
+tree stage; 9B was stopped in global route. Pass 9's ECO row is the
+ECO's exit on its own extraction, after a route whose router reported
+1,943 markers (its detailed route before the ECO had none); its sign-off
+row is the clean build's, where sign-off found no routing or DRC marker. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -64,7 +65,8 @@ fri_engine pass-8 (clean)      sign-off        -16.8           -38.1         +1.
 fri_engine trial 9A (split)    global route    -3.0 *est.*     -15           +10.0 *est.*   0         --         --
 fri_engine trial 9B (diam.)    clock tree      -51.0 *est.*    --            +10.0 *est.*   stopped   --         --
 fri_engine trial 9C (reach)    global route    -26.5 *est.*    -2,097        +10.1 *est.*   0         --         --
-fri_engine pass-9 (clean)      ECO route       +10.9           --            +0.2           0         1,943 rtr  --
+fri_engine pass-9 (ECO)        ECO route       +10.9           --            +0.2           0         1,943 rtr  --
+fri_engine pass-9 (clean)      sign-off        +10.9           0             +1.4           0         0          6,144
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
