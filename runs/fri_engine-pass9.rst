@@ -157,6 +157,11 @@ running.
    own checks ran; the spine's centre and the south strip were drawn too
    and are not committed.
 
+The worst path of each timing report (setup at SS and TT, hold at FF and
+SS) is in ``runs/excerpts/fri_engine-pass9.txt``, written by
+``flow/common/path_excerpts.py`` (the script of ``make engine-excerpts``)
+from the sign-off run's reports.
+
 Slew on the routed database, before the ECO
 --------------------------------------------
 
