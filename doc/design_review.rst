@@ -436,7 +436,9 @@ top-level testbench, selected with ``+test=`` (for example
        global route (59 nets split with 198 buffers, the select net into 6
        groups; no overflow, -3.0 ps *est.*); pass 9's routed database, read
        in a probe session before the ECO: no split net over the limit, 72
-       pins over it on 38 other nets
+       report lines over it on 38 other nets; pass 9's sign-off: setup +10.9 ps at
+       SS and +17.8 ps at the outputs, 71 slew pins at SS with the probe's
+       worst pin and figure
    * - R34
      - A planned tree's trunk on the thinnest layers. In trial 9C's and pass
        9's global route the ``out_ready`` tree's wire from ``out_ready_root``

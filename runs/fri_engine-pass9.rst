@@ -140,10 +140,12 @@ Cell area                                 6,144.1 um2 (6,122.4)
 Die area                                  264,148 um2, within its goal
 ========================================  =======================================================
 
-The 71 slew pins at SS are the pins that the probe session read on the
-routed database before the ECO (below), to the same worst pin and figure:
-the ECO repairs ``scan_en``'s tree alone, so they came through it
-unchanged. The shift mode's slew items give the same pins. ``--record``
+At SS the sign-off's slew report has the count and the worst pin and
+figure that the probe session read on the routed database before the ECO
+(below): 72 lines for 71 pins, worst 396.2 ps at the same clock-gate
+enable; the ECO repairs ``scan_en``'s tree alone. The two lists were not
+compared pin by pin. The shift mode's slew items give the same counts and
+worst pins as func. ``--record``
 wrote the top's 18 figures of this run into runs/signoff.csv in place of
 pass 8's; the lane's 17 are unchanged.
 
@@ -168,7 +170,8 @@ Slew on the routed database, before the ECO
 A probe session of our own (not a sign-off run) read the routed and filled
 database (``5_3_fillcell.odb``) with the extraction that the ECO starts
 from (``5_4_eco_sdc.spef``) and the flow's SDC, ``scan_en`` free, and
-listed the pins over 320 ps at SS: 72 pins on 38 nets, against pass 8's
+listed the pins over 320 ps at SS: 72 report lines on 38 nets (a pin can be
+listed twice, as one is in sign-off's report), against pass 8's
 143 on the final layout. None of them is on a net that the fanout split
 made or split; pass 8's select net is gone from the list.
 
