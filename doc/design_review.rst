@@ -414,7 +414,8 @@ top-level testbench, selected with ``+test=`` (for example
      - ``make check-flat-timing``, shift mode: -468.06 ps at SS on pass 8;
        trial 8c at placement: 538 ps from the port to the last enable, 8
        buffers deep (pass 8: 1,009 ps, 29 levels); trial 9's placement built
-       the same three levels
+       the same three levels; ``make check-flat-timing`` on pass 9's layouts,
+       shift mode: setup from ``scan_en`` +3,921.3 ps at SS
    * - R33
      - The ECO's repair judges the nets it changes on placement estimates over
        the routed SPEF, and left internal nets over the slew limit by a rule

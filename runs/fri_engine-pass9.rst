@@ -149,8 +149,43 @@ worst pins as func. ``--record``
 wrote the top's 18 figures of this run into runs/signoff.csv in place of
 pass 8's; the lane's 17 are unchanged.
 
-When this record was written the project's own checks of pass 9 were
-running.
+Own checks
+----------
+
+On the pass-9 layouts, as ``make signoff`` ran them (05:34 to 06:19 UTC);
+``make signoff`` then exited with an error, for the top's sign-off and the
+flat check:
+
+=======================================  =========================================================
+Check                                    Result
+=======================================  =========================================================
+Scan shift, both levels, and their       pass; the broken copies fail
+broken copies
+Chain trace through the top's database   pass (43 chains as listed); the broken chain file fails
+Four-state simulation after reset        pass on both levels; the broken copies fail
+Rate on the final netlists               268 cycles a round, fold latency 9; a limit of 267 fails
+Scan-input proof (``check-scan-func``)   pass, and its planted faults fail
+Mutant equivalence (SymbiYosys)          proof passes, the two negative tasks fail
+Figures                                  utilization 54.1% (lane), channels 9.996 um, SLVT 0.44% /
+                                         1.71%, IR sum VDD 2.185%, VSS 2.252%
+Checks' own tests                        all pass
+Flat timing, func and shift mode         **fails at FF**: hold -3.75 ps from
+                                         ``u_xbar.g_lane[5].data[63]`` into
+                                         ``g_lane[5].u_lane/control.rx_data_q[63]`` (the exchange
+                                         into a lane); core skew 82.73 ps at SS, 72.26 ps at FF;
+                                         setup +10.95 ps and hold +0.25 ps at SS, as sign-off
+=======================================  =========================================================
+
+In shift mode the flat check now times ``scan_en`` through the planned
+tree: setup from ``scan_en`` +3,921.3 ps at SS (clk_axi, into
+``u_regs.s_axi_rvalid``'s SE pin) and +4,202.5 ps at FF, where pass 8's
+chains missed by 468 ps. The hold miss at FF lies on a path that sign-off
+times only through the lane's timing view, where every hold path met
+(+1.4 ps at FF at worst, elsewhere); flat, with the lane's own netlist and
+parasitics, it reads -3.75 ps. The difference between the view and the flat
+path was not traced. The ECO's hold repair gives the top's registers that
+the lanes' outputs reach an extra 10 ps of hold uncertainty; the paths into
+the lanes' inputs get none.
 
 .. figure:: img/fri_engine_pass9_layout.png
 

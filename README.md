@@ -13,8 +13,9 @@ sequencer, a four-entry challenge buffer, an AXI4-Lite register file and a
 macros in the north row, buffer B in the south row facing the spine, the
 multiplier in the band between them.*
 
-**Status.** fri_lane is signed off. fri_engine, the top, is not: it fails
-one check, electrical (slew).
+**Status.** fri_lane is signed off. fri_engine, the top, is not: its
+sign-off fails one check, electrical (slew), and the project's flat timing
+check fails hold at FF by 3.75 ps.
 
 The latest clean build is run *fri_engine pass-9*: `make signoff` on a
 clean checkout with an empty build folder, at commit `3fa3bcf`, started at
@@ -31,8 +32,14 @@ from it.
   goal. Failed: electrical, with slew over 320 ps on 71 pins at SS (15 at
   TT, 11 at FF), worst 396.2 ps: the ends of 17 port wires over lanes and
   internal nets behind weak drivers. Capacitance passes.
-- The project's own checks of pass 9 were running when this was written;
-  their latest results are pass 8's (run record *fri_engine pass 8*).
+- Own checks on the pass-9 layouts: scan shift and chain trace, four-state
+  simulation, netlist rate (268 cycles a round, fold latency 9), scan-input
+  proof, mutant equivalence, the figures check (utilization, channels,
+  SLVT, IR sum VDD 2.185%, VSS 2.252%) and the checks' own tests pass.
+  Flat timing fails at FF: hold -3.75 ps from the crossbar into lane 5's
+  `control.rx_data_q[63]`, a path that sign-off reads through the lane's
+  view (met there); core skew 82.7 ps at SS, 72.3 ps at FF; in shift mode
+  `scan_en` now meets setup by 3.9 ns at SS (pass 8: -468 ps).
 
 Against pass 8 (the clean build before, at `529476f`), pass 9 closes setup
 (-10.5 ps on 3 endpoints and -16.8 ps at an output), the clock slew at TT
@@ -57,8 +64,7 @@ changed (commit `8b845bd`, review item R18). The die outline is 726.84 x
 
 Lane figures come from run fri_lane pass-5 (repeated to the digit in passes
 8 and 9), top figures from run fri_engine pass-9 at commit `3fa3bcf` and
-its sign-off, and the own checks' figures from run fri_engine pass-8 at
-commit `529476f`, whose layout pass 9 replaced. Figures through the macros
+its sign-off and its own checks. Figures through the macros
 rest on their typical-only view and are estimates. The earlier passes'
 figures are in runs/runs.rst and the run records.
 
@@ -71,21 +77,22 @@ figures are in runs/runs.rst and the run records.
 | Setup uncertainty 3% | 27.3 ps on clk_core | in the SDC | constraints/fri_engine |
 | Port budgets, ingress and egress 40%, challenge 50%, AXI4-Lite 45%, pass-through 45% | slack at least 0 | met; outputs +17.8 ps at SS | fri_engine pass-9 |
 | Port registers' skew | 45.5 ps (clk_core), 50 ps (clk_fabric) | 42.9 ps, 33.7 ps at SS | fri_engine pass-9 |
-| Core skew across the hierarchy, flat | at most 100 ps | 80.1 ps at SS, 64.8 ps at FF (pass 8's layout) | `make check-flat-timing`, pass-8 |
+| Core skew across the hierarchy, flat | at most 100 ps | 82.7 ps at SS, 72.3 ps at FF | `make check-flat-timing`, pass-9 |
+| Hold across the hierarchy, flat | slack at least 0 | +0.25 ps at SS; -3.75 ps at FF into lane 5's `rx_data_q[63]` | `make check-flat-timing`, pass-9 |
 | Clock slew | at most 60 ps at TT | 39.0 ps | fri_engine pass-9 |
 | Slew and capacitance | Liberty's limits | slew: 71 pins at SS, 15 at TT, 11 at FF; capacitance met | fri_engine pass-9 |
-| Round of a full tile | at most 268 cycles | 268 on RTL; 268 on pass 8's final netlists | bench `workload`, `make engine-rate`, pass-8 |
-| Fold latency | at most 9 cycles | 9 on RTL; 9 on pass 8's final netlists | bench `workload`, `make engine-rate`, pass-8 |
+| Round of a full tile | at most 268 cycles | 268 on RTL and on the final netlists | bench `workload`, `make engine-rate`, pass-9 |
+| Fold latency | at most 9 cycles | 9 on RTL and on the final netlists | bench `workload`, `make engine-rate`, pass-9 |
 | Instances | about 26,000 a lane, 17,000 at the top, 225,000 in all | 26,844 a lane, 35,761 placed at the top (22,998 synthesized); 197,197 in all on pass 8 | fri_lane pass-5, fri_engine pass-9 |
 | SRAM macros | 80 fakeram_256x64 | 80 (10 a lane) | fri_engine pass-9 |
 | Lane utilization | starts at 52% | 54.6% final | fri_lane pass-5 |
-| Channels between lanes | at most 12 um | 9.996 um | `make check-figures`, pass-8 |
-| SLVT share | at most 35% of instances | 0.44% lane, 1.04% top (pass 8's layout) | `make check-figures`, pass-8 |
+| Channels between lanes | at most 12 um | 9.996 um | `make check-figures`, pass-9 |
+| SLVT share | at most 35% of instances | 0.44% lane, 1.71% top | `make check-figures`, pass-9 |
 | IR drop, top's share | 2.0% a rail | VDD 1.822%, VSS 1.854% | fri_engine pass-9 |
 | IR drop, lane's share | 0.5% a rail | 0.40% | fri_lane pass-5 |
-| IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.251% (pass 8's layout) | `make check-figures`, pass-8 |
+| IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.252% | `make check-figures`, pass-9 |
 | Routing layers | lanes M1 to M6, top to M7, M8 and M9 power | as set; no signal net above M7 | fri_engine pass-9 |
-| Modes | functional and scan shift | both signed off in each run; 43 chains flush on pass 8's final netlists | fri_engine pass-9, `make engine-scan` (pass 8) |
+| Modes | functional and scan shift | both signed off in each run; 43 chains flush on the final netlists | fri_engine pass-9, `make engine-scan` |
 | Die outline | fixed at RTL freeze, 2:1 | 726.84 x 363.42 um, 264,148 um2, within its goal | fri_engine pass-9 |
 | Withdrawn 256x128 shape | absent, fails at link | a reference fails at link (`make test-kit`); none in what CI builds (`make ci-withdrawn`) | CI |
 | Lane setup / hold | slack at least 0 | +9.3 / +6.8 ps | fri_lane pass-5 |
@@ -136,12 +143,12 @@ columns.*
   14.7 ps in trial 9A where it ran on M5 and M6; the global route read
   -26.5 ps there (TNS -2,096.7 ps over the egress registers); the routed
   layout met setup. The planned trees' trunks have no layer assignment.
-- `scan_en` missed setup by 468 ps at SS in the flat check's shift mode on
-  pass 8's layouts, through chains of up to 68 buffer levels; sign-off
-  holds `scan_en` at 1 in shift mode and does not see it. Pass 9 carries
-  the planned tree (three levels, 16 enables a buffer; 538 ps from the port
-  to the last enable at placement in trial 8c); the flat check on pass 9's
-  layouts was running when this was written.
+- Flat hold at FF misses by 3.75 ps on pass 9's layouts, from
+  `u_xbar.g_lane[5].data[63]` into `g_lane[5].u_lane/control.rx_data_q[63]`:
+  sign-off times that path through the lane's view and finds it met, and
+  the ECO's hold repair gives the paths into the lanes' inputs no extra
+  margin (it gives one to the registers that the lanes' outputs reach).
+  The difference between the view and the flat path was not traced.
 - The flat timing check's message for a reference without an arrival (added
   after pass 8's shift-mode crash) has not yet been seen to fire on a bad
   input.
