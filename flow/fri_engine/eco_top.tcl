@@ -307,11 +307,41 @@ proc eco_top_route_markers {route_args} {
         utl::info FLW 1078 "eco_top: the route ended with no marker"
     }
 }
+# The ECO's route starts from the global route's guides with no signal wire
+# left. On the databases of passes 9 and 10 the incremental route, which kept
+# the routed wires of every net that the ECO did not change, stopped with
+# DRT-1231 at u_chal.g_entry[0].stored[15]/SE 2.5 minutes into its first
+# pass, although the router's pin access had found an access point on every
+# cell pin (stdCellPinNoAp 0): the pin's net kept its old wiring and was torn
+# up by a worker. The retry then started from the router's state as the
+# failed attempt left it: pass 9's grew to 1,943 markers over three attempts,
+# pass 10's had 8,390 after the retry's first pass and 371 after 47 passes
+# (2.5 minutes a pass, over three hours). With every signal wire destroyed
+# the route is the detailed route stage's own on the ECO's guides, which on
+# passes 9 and 10 ended with no marker in 88 minutes on 12 threads.
+set ::eco_top_route_from_guides 1
+proc eco_top_destroy_signal_wires {block} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
 rename ::detailed_route ::eco_top_detailed_route
 proc ::detailed_route {args} {
     routing_layers_detailed
     utl::info FLW 952 "[rail_ends_connect] via stacks added on the spine's outer rails"
     set block [ord::get_db_block]
+    if {$::eco_top_route_from_guides} {
+        utl::info FLW 1080 "eco_top: [eco_top_destroy_signal_wires $block] signal nets' wires destroyed, routed again from the guides"
+    }
     for {set attempt 1} {$attempt <= $::eco_top_route_attempts} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {::eco_top_detailed_route {*}$args} message]
