@@ -517,3 +517,20 @@ top-level testbench, selected with ``+test=`` (for example
      - the case ``flat_reference_held`` of ``make test-checks`` (the
        stand-in on the final netlists at FF in func mode), seen failing on
        pass 9's netlists before the fix and caught after it
+   * - R38
+     - The ECO's incremental route. In passes 9 and 10 the ECO's detailed
+       route, which kept the wires of every net that the ECO had not
+       changed, stopped with DRT-1231 at ``u_chal.g_entry[0].stored[15]``'s
+       scan enable 2.5 minutes into its first pass, although pin access had
+       found a point on every pin; the retry from the failed attempt's state
+       ended at 1,943 markers in pass 9 and was still at 371 after three
+       hours in pass 10.
+     - high
+     - The ECO destroys every signal net's wires ahead of its route, which
+       then starts from the guides alone. In pass 11 this route passed the
+       pin without an error, but after its 6th pass 126 of its 128 markers
+       were *Rect Only* on M2 to M6 (the technology's RECTONLY rule on M2
+       to M7), which the route stage's own route on the same guides never
+       showed; the 35 nets with double width and spacing (R35) are the
+       likely source and are not yet shown to be. No fix made.
+     - run record *fri_engine pass 11*

@@ -20,7 +20,10 @@ ECO's exit on its own extraction, after a route whose router reported
 row is the clean build's, where sign-off found no routing or DRC marker. Pass 10's ECO row gives the ECO's entry on the routed extraction; its
 route had not ended at landing, and 371 rtr+ is the router's count after
 its 22nd pass, still falling. Pass 10's lane row is its sign-off, which
-gave pass 5's figures again. Pass 8 is the clean build, ``make signoff``
+gave pass 5's figures again. Pass 11's ECO row gives the ECO's entry
+and, under DRC, the router's count after its 7th pass of a route that
+starts from the guides with every signal wire destroyed; its lane's
+release row is ``signoff run --release`` on the same lane layout. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -73,6 +76,10 @@ fri_engine pass-9 (clean)      sign-off        +10.9           0             +1.
 fri_lane pass-10 (clean)       sign-off        +9.3            0             +6.8           0         0          3,904
 fri_engine pass-10 (route)     detailed route  --              --            --             0         0 router   --
 fri_engine pass-10 (ECO)       ECO route       +6.4 entry      --            -79.5 entry    --        371 rtr+   --
+fri_lane pass-11 (clean)       sign-off        +9.3            0             +6.8           0         0          3,904
+fri_lane pass-11 (release)     --release       +9.3            0             +6.8           0         0          3,904
+fri_engine pass-11 (route)     detailed route  --              --            --             0         0 router   --
+fri_engine pass-11 (ECO)       ECO route       +6.4 entry      --            -79.5 entry    --        117 rtr+   --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -84,5 +91,6 @@ routing to GDS* (pass 4b included), *fri_engine pass 5: port strips, scan
 order and the ready tree*, *fri_engine pass 6: the strips' legalization and
 M7 over the lanes*, *fri_engine pass 7: the ECO's view of what it changes,
 and the lanes' clock*, *fri_engine pass 8: the clean build*, *fri_engine pass 9: the clean build* (trials 9A to 9C included),
-*fri_engine pass 10: the clean build* (not ended at landing), and the cell counts in *First synthesis and the
+*fri_engine pass 10: the clean build* (not ended at landing),
+*fri_engine pass 11: the clean build, ECO routed from the guides*, and the cell counts in *First synthesis and the
 lane count*.

@@ -1,0 +1,102 @@
+fri_engine pass 11: the clean build, ECO routed from the guides
+===============================================================
+
+Pass 11 is ``make signoff`` on a clean checkout with an empty build folder:
+both levels from synthesis to GDS, each level's ``signoff run --record``,
+then the project's own checks. It was started at 14:29 UTC on 2026-12-28
+from a checkout of commit ``79f2230`` in a working tree of its own with its
+own empty build folder. At 14:56, while the lane's flow ran, that checkout
+was moved to ``c98ac98``, which changes only the top's ECO script
+(``flow/fri_engine/eco_top.tcl``), read by no stage before the ECO. Each
+stage hashes its inputs when it starts, so every stage of this run read
+``c98ac98``'s files. The lane's flow ran on 8 threads, the lane's sign-off on
+4 beside the top's flow, the top's flow on 12 and the top's sign-off on 11
+beside the own checks; no affinity was set. Slack is in ps.
+
+What changed against pass 10: the top's ECO destroys the wires of every
+signal net ahead of its detailed route, so that the route starts from the
+global route's guides alone (``c98ac98``). In passes 9 and 10 the
+incremental route, which kept the wires of the nets that the ECO had not
+changed, stopped with DRT-1231 at ``u_chal.g_entry[0].stored[15]``'s scan
+enable 2.5 minutes into its first pass, although the router's pin access had
+found an access point on every pin; the retry from the failed attempt's
+state then took over three hours in pass 10 without ending. Before the
+clean build, the change was tried on pass 10's ECO database on 4 threads:
+the same repairs (1,638 nets changed), 35,949 signal nets' wires destroyed,
+pin access and guides read, 10% of the first pass with 409 markers, then
+stopped.
+
+Timeline
+--------
+
+=====================================  =========  ============================================
+Stage                                  Ended      Result
+=====================================  =========  ============================================
+fri_lane synthesis to views            14:58      as pass 10
+fri_lane sign-off (beside the top)     15:15      SIGNOFF PASS, 27 passed; runs/signoff.csv's
+                                                  lane rows unchanged by ``--record``
+fri_engine synthesis to floorplan      15:00
+fri_engine placement                   15:15
+fri_engine clock tree                  15:20      614 hold buffers (pass 10's count)
+fri_engine global route                15:28      1,435,806 um, no overflow (pass 10's)
+fri_engine detailed route and fill     16:50      0 markers, 1,353,333 um (pass 10's), 80
+                                                  minutes
+fri_engine ECO stage                   --         route still running (below)
+fri_engine final stage                 --         not reached
+fri_engine sign-off                    --         not reached
+=====================================  =========  ============================================
+
+The ECO stage
+-------------
+
+Up to its route the ECO repeated pass 10 to the digit (its log,
+``5_4_eco.log``): entry on the routed extraction +6.4 ps setup, -79.5 ps
+hold; driver rounds 107, 55, 6 and 4; 35 nets given double width and
+spacing on M2 to M7, three lane outputs buffered at lane 6's pins, two nets
+left; 41 nets over 288 ps in its view; 2 threshold swaps for setup; 586 hold
+endpoints and 105 hold buffers; 1,638 nets changed. Then::
+
+    [INFO FLW-1080] eco_top: 35949 signal nets' wires destroyed, routed again from the guides
+
+The route's passes against the detailed route stage's on the same guides
+(before the ECO's changes):
+
+===================  =====================  =====================
+Pass                 ECO route, markers     route stage, markers
+===================  =====================  =====================
+1st                  17,370 (30.7 min)      15,798 (28.0 min)
+2nd                  2,756 (34.1 min)       2,395 (34.4 min)
+3rd                  2,246 (11.6 min)       1,993 (12.1 min)
+4th                  274 (6.3 min)          62 (8.0 min)
+5th                  141 (3.1 min)          0
+6th                  128 (1.2 min)          --
+===================  =====================  =====================
+
+After the 6th pass 126 of the 128 markers were of the router's type *Rect
+Only* (6 on M2, 45 on M4, 72 on M5, 3 on M6) and 2 metal spacing on M4. The
+technology LEF gives M2 to M7 the RECTONLY rule: a net's shapes on those
+layers must join into rectangles. The route stage's own route had no such
+marker, and the only nets that the ECO gives a width other than the
+default are the 35 with double width and spacing, so those wide wires,
+where they meet vias and pins of the default size, are the likely source;
+this is inferred from the types and layers alone, and the markers'
+positions are read from the router's report only when the route ends.
+
+The 7th pass ended with 117 markers.
+
+The lane's release run
+----------------------
+
+``signoff run signoff/fri_lane.toml --release --out
+build/fri_lane/signoff_release -j 3`` on pass 11's lane layout, beside the
+top's detailed route (15:52 to about 16:20 UTC): **SIGNOFF PASS**, 28 checks
+passed, not applicable frozen, antenna, rebuilt, levels, goals and faults;
+the figures are pass 5's (setup +9.3 ps, hold +6.8 ps, 3,904 um2 of
+cells, 54.654 mW).
+
+State at this record
+--------------------
+
+The top's ECO route was still in its passes when this record was
+written; its final stage, its sign-off and the own checks had not run, and
+runs/signoff.csv holds pass 9's top figures.

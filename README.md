@@ -51,15 +51,21 @@ flow's dont-use list. The ECO's route met DRT-1231 twice and its router
 ended with 1,943 markers in its own report; sign-off's routing and DRC
 checks found none on the final layout.
 
-A further clean build, run *fri_engine pass 10* (commit `f1579be` for
-every stage; started 06:45 UTC on 2026-12-28),
-had not ended at this commit: its lane signed off again with pass 5's
-figures, its top repeated pass 9 to the detailed route, and the top's ECO,
-which now sizes up the drivers of nets over the slew limit, gives the wires
+Two further clean builds followed. Run *fri_engine pass 10* (commit
+`f1579be` for every stage) repeated pass 9 to the detailed route; its ECO,
+which sizes up the drivers of nets over the slew limit, gives the wires
 they cannot drive double width and spacing, buffers lane outputs at the
-lane's pin and adds hold margin into the lanes' inputs, was still in its
-route (371 router markers after 47 passes, after one DRT-1231 retry). No
-sign-off figure of pass 10 exists yet; the figures below are pass 9's.
+lane's pin and adds hold margin into the lanes' inputs, met DRT-1231 again
+and its retry had not ended its route at that session's end. Run *fri_engine
+pass 11* (commit `c98ac98` for every stage; started 14:29 UTC on
+2026-12-28) has its ECO route from the guides with every signal wire
+destroyed: the lane signed off again with pass 5's figures, the top
+repeated pass 10 to the detailed route, and the ECO's route passed the pin
+that had stopped passes 9 and 10, but after its 6th pass still held 128
+markers, 126 of them *Rect Only* (see its run record). No sign-off figure
+of passes 10 and 11 exists at this commit; the figures below are pass 9's.
+The lane's level also passed `signoff run --release` on pass 11's lane
+(SIGNOFF PASS, 28 checks).
 
 Run record *fri_engine pass 9* gives the causes of the remaining slew
 pins. signoff/pending is empty, so the top's verdict is FAIL rather than
@@ -130,24 +136,18 @@ columns.*
 
 - The top is not signed off: pass 9 fails sign-off's electrical check on
   slew, 71 pins over 320 ps at SS (15 at TT, 11 at FF), worst 396.2 ps
-  (run record *fri_engine pass 9*). 17 are the ends of port wires over
-  lanes, at the input of a `port_cross_*` buffer or of an output buffer,
-  behind BUFx12f drivers; the rest are internal nets behind weak drivers
-  (BUFx2 to BUFx5 placement buffers, register outputs, OR5x1), which the
-  flow's repair judged on estimates under the limit, and which the ECO does
-  not repair (it repairs `scan_en`'s tree alone). A repair margin at the
-  flow's stages, the ECO's repair of internal nets now that its session
-  applies the dont-use list, and larger drivers for the wires over lanes
-  are the next steps; none is in the scripts. Pass 8's misses of setup,
-  output setup, clock slew at TT and the 135-load select net's slew are
-  closed in pass 9.
-- The ECO's route on pass 9 met DRT-1231 at a register's scan enable twice;
-  each retry starts from the previous attempt's wiring, which grew from 102
-  markers to 4,691 over the attempts, and the third attempt's router ended
-  with 1,943 in its own report that it no longer reduced. Sign-off's
-  routing and DRC checks found none on the final layout; the difference was
-  not traced. The retry should start from the ECO's database before the
-  route, or reroute every wire on the kept guides.
+  (run record *fri_engine pass 9*): 17 ends of port wires over lanes, the
+  rest internal nets behind weak drivers. The ECO now sizes up the drivers
+  of nets over the limit, gives the wires they cannot drive double width
+  and spacing, and buffers lane outputs at the lane's pin (passes 10 and
+  11); no routed sign-off of that ECO exists yet.
+- The ECO's route (review R38): with every signal wire destroyed it no
+  longer stops at DRT-1231, but in pass 11 it still held 128 router
+  markers after its 6th pass, 126 of the type *Rect Only* on M2 to M6,
+  which the route stage's own route never showed; the 35 wide nets are the
+  likely source, not yet shown. Pass 9's router ended with 1,943 markers
+  that sign-off's routing and DRC checks did not find; that difference was
+  not traced.
 - Pass 9's global route put 66 um of the `out_ready` tree's trunk (from
   `out_ready_root` to `out_ready_west_1`) on M2, 37.2 ps of wire against
   14.7 ps in trial 9A where it ran on M5 and M6; the global route read
@@ -155,15 +155,15 @@ columns.*
   layout met setup. The planned trees' trunks have no layer assignment.
 - Flat hold at FF misses by 3.75 ps on pass 9's layouts, from
   `u_xbar.g_lane[5].data[63]` into `g_lane[5].u_lane/control.rx_data_q[63]`:
-  sign-off times that path through the lane's view and finds it met, and
-  the ECO's hold repair gives the paths into the lanes' inputs no extra
-  margin (it gives one to the registers that the lanes' outputs reach).
-  The difference between the view and the flat path was not traced.
+  sign-off times that path through the lane's view and finds it met. Since
+  pass 10 the ECO's hold repair gives the lanes' inputs 8 ps more hold
+  uncertainty (review R36); no flat check of a layout with it has run. The
+  difference between the view and the flat path was not traced.
 - Port wires down the channels (review R35): 373 nets of the global route
   run 60 um or more on M2 to M6 along a channel or an end gap, where no
-  repeater can stand; the ECO's wide rule and lane buffers are untested on
-  a routed layout until pass 10 ends, and the global route's cause is not
-  traced.
+  repeater can stand, while M7 over the lanes is 9.1% used; the global
+  route's cause is not traced, and the ECO's wide rule and lane buffers are
+  untested on a routed sign-off.
 - The lanes' views give every input a 320 ps slew limit; the lanes' outputs
   still carry no capacitance limit in the views.
 - The ECO's lane-feed delay and lane-fed hold margin use func.sdc's numbers
@@ -187,8 +187,11 @@ columns.*
   dont-use list itself (the flow's `run` target does not), with the HB
   delay cells freed for the hold repair alone.
 - The hand-off (`make handoff`) runs, but on a top that is not signed off;
-  its manifest says so, and it was last run on pass 4b, not on pass 8 or 9.
-  Release 1.0 waits for the top's sign-off.
+  its manifest says so. It was run on pass 9's build (34 files, the
+  withdrawn-shape check read 349 files and found none), not on a release
+  build. Its manifest names the commit of the checkout it runs in, which is
+  the build's commit only when the build was made there. Release 1.0 waits
+  for the top's sign-off.
 
 ## Building and testing
 
