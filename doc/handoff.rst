@@ -115,8 +115,12 @@ has a row with its size in bytes, its SHA-256, its level's run and the commit.
 A file in ``build/handoff`` that this hand-off did not make fails the target,
 so no stale view is handed over.
 
-When this was written, the top's final layout (run fri_engine pass-4b) had not
-passed sign-off, so its views are marked NOT SIGNOFF PASS.
+The last hand-off was collected from run fri_engine pass-9's build, whose top
+ended in SIGNOFF FAIL, so its top views were marked NOT SIGNOFF PASS (34 files;
+the withdrawn-shape check read 349 files and found no reference). The
+manifest's commit is that of the checkout in which ``make handoff`` runs; it
+is the build's own commit only when the build was made in that checkout, as
+in a release run.
 
 The withdrawn 256x128 shape
 ---------------------------

@@ -7,10 +7,10 @@ reset each, and its ports and registers are given in *Umangite-FRI interface*.
 These notes give what the chip around it must provide and what it may assume.
 The files handed over are listed in *Umangite-FRI hand-off*.
 
-The top is not signed off yet. The views handed over now come from the final
-layout of run fri_engine pass-4b. The port strips and the power grid described
-below are those of the present scripts, which that layout predates, so its
-abstract and grid differ from them until the release run.
+The top is not signed off yet. The latest hand-off was collected from run
+fri_engine pass-9's build, whose top ended in SIGNOFF FAIL on slew; its views
+are marked so in the manifest. The port strips, pins and power grid described
+below are those of pass 9's layout and of the present scripts.
 
 Clocks
 ------
