@@ -528,9 +528,10 @@ top-level testbench, selected with ``+test=`` (for example
      - high
      - The ECO destroys every signal net's wires ahead of its route, which
        then starts from the guides alone. In pass 11 this route passed the
-       pin without an error, but after its 6th pass 126 of its 128 markers
-       were *Rect Only* on M2 to M6 (the technology's RECTONLY rule on M2
-       to M7), which the route stage's own route on the same guides never
-       showed; the 35 nets with double width and spacing (R35) are the
-       likely source and are not yet shown to be. No fix made.
+       pin without an error and ended after 47 passes (2 h 52 min) with 63
+       markers, all *Rect Only* (60 on M5, 3 on M4) and all on the 35 nets
+       with double width and spacing (R35): the wide rule breaks the
+       technology's RECTONLY rule on M2 to M7 where its wires meet shapes of
+       the default width. The full route also moved hold from the repair's
+       +5 ps target to -13.3 ps in the ECO's exit extraction. No fix made.
      - run record *fri_engine pass 11*

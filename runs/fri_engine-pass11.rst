@@ -41,8 +41,9 @@ fri_engine clock tree                  15:20      614 hold buffers (pass 10's co
 fri_engine global route                15:28      1,435,806 um, no overflow (pass 10's)
 fri_engine detailed route and fill     16:50      0 markers, 1,353,333 um (pass 10's), 80
                                                   minutes
-fri_engine ECO stage                   --         route still running (below)
-fri_engine final stage                 --         not reached
+fri_engine ECO stage                   19:48      63 router markers, all Rect Only; exit
+                                                  setup +4.7, hold -13.3 (its extraction)
+fri_engine final stage                 --         running at this record
 fri_engine sign-off                    --         not reached
 =====================================  =========  ============================================
 
@@ -82,7 +83,24 @@ where they meet vias and pins of the default size, are the likely source;
 this is inferred from the types and layers alone, and the markers'
 positions are read from the router's report only when the route ends.
 
-The 7th pass ended with 117 markers.
+The route ran 47 passes in 2 h 52 min (from about 16:57 to 19:48): 117 markers after the 7th, between 84 and
+143 up to the 46th, and 63 after the last three. The router's report
+(``5_4_eco_drc.rpt``), read by a probe script of our own that takes the
+wide nets from the ECO's log: all 63 markers are *Rect Only* (60 on M5, 3
+on M4), and all 63 lie on the 35 nets with double width and spacing. So
+the wide rule, which the ECO gave those nets for their slew, breaks the
+RECTONLY rule where its wires meet shapes of the default width, and the
+router cannot mend it.
+
+The ECO's exit on its own extraction of that route::
+
+    [WARNING FLW-1077] eco_top: the route ended with 63 markers in 5_4_eco_drc.rpt: {Rect Only} 63
+    [INFO FLW-0933] ECO exit: setup 4.7 ps, hold -13.3 ps
+
+Pass 9's incremental route had ended at +10.9 ps setup and +0.2 ps hold.
+Here every wire was routed again on the guides, after the hold repair had
+judged the routed extraction of the route stage, so hold lost 18 ps
+against the repair's 5 ps target; which paths lost it was not read.
 
 The lane's release run
 ----------------------
@@ -97,6 +115,6 @@ cells, 54.654 mW).
 State at this record
 --------------------
 
-The top's ECO route was still in its passes when this record was
-written; its final stage, its sign-off and the own checks had not run, and
-runs/signoff.csv holds pass 9's top figures.
+The top's final stage was running when this record was written; its
+sign-off and the own checks had not run, and runs/signoff.csv holds pass
+9's top figures.

@@ -20,9 +20,10 @@ ECO's exit on its own extraction, after a route whose router reported
 row is the clean build's, where sign-off found no routing or DRC marker. Pass 10's ECO row gives the ECO's entry on the routed extraction; its
 route had not ended at landing, and 371 rtr+ is the router's count after
 its 22nd pass, still falling. Pass 10's lane row is its sign-off, which
-gave pass 5's figures again. Pass 11's ECO row gives the ECO's entry
-and, under DRC, the router's count after its 7th pass of a route that
-starts from the guides with every signal wire destroyed; its lane's
+gave pass 5's figures again. Pass 11's ECO row gives the ECO's exit on
+its own extraction (hold the worst over its corners) and, under
+DRC, the router's 63 Rect Only markers at the end of a route that starts
+from the guides with every signal wire destroyed; its lane's
 release row is ``signoff run --release`` on the same lane layout. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
@@ -79,7 +80,7 @@ fri_engine pass-10 (ECO)       ECO route       +6.4 entry      --            -79
 fri_lane pass-11 (clean)       sign-off        +9.3            0             +6.8           0         0          3,904
 fri_lane pass-11 (release)     --release       +9.3            0             +6.8           0         0          3,904
 fri_engine pass-11 (route)     detailed route  --              --            --             0         0 router   --
-fri_engine pass-11 (ECO)       ECO route       +6.4 entry      --            -79.5 entry    --        117 rtr+   --
+fri_engine pass-11 (ECO)       ECO route       +4.7            --            -13.3          --        63 rtr     --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane

@@ -61,9 +61,11 @@ pass 11* (commit `c98ac98` for every stage; started 14:29 UTC on
 2026-12-28) has its ECO route from the guides with every signal wire
 destroyed: the lane signed off again with pass 5's figures, the top
 repeated pass 10 to the detailed route, and the ECO's route passed the pin
-that had stopped passes 9 and 10, but after its 6th pass still held 128
-markers, 126 of them *Rect Only* (see its run record). No sign-off figure
-of passes 10 and 11 exists at this commit; the figures below are pass 9's.
+that had stopped passes 9 and 10 but ended after 47 passes with 63 router
+markers, all *Rect Only* on the 35 wires that the ECO gives double width,
+and its own extraction read setup +4.7 ps and hold -13.3 ps (see its run
+record). No sign-off figure of passes 10 and 11 exists at this commit; the
+figures below are pass 9's.
 The lane's level also passed `signoff run --release` on pass 11's lane
 (SIGNOFF PASS, 28 checks).
 
@@ -142,12 +144,13 @@ columns.*
   and spacing, and buffers lane outputs at the lane's pin (passes 10 and
   11); no routed sign-off of that ECO exists yet.
 - The ECO's route (review R38): with every signal wire destroyed it no
-  longer stops at DRT-1231, but in pass 11 it still held 128 router
-  markers after its 6th pass, 126 of the type *Rect Only* on M2 to M6,
-  which the route stage's own route never showed; the 35 wide nets are the
-  likely source, not yet shown. Pass 9's router ended with 1,943 markers
-  that sign-off's routing and DRC checks did not find; that difference was
-  not traced.
+  longer stops at DRT-1231, but it takes about three hours, and in pass 11
+  it ended with 63 router markers, all *Rect Only* (M5 and M4) on the 35
+  nets with double width and spacing, which break the technology's
+  RECTONLY rule; rerouting every wire after the hold repair also left hold
+  at -13.3 ps in the ECO's extraction. Pass 9's router ended with 1,943
+  markers that sign-off's routing and DRC checks did not find; that
+  difference was not traced.
 - Pass 9's global route put 66 um of the `out_ready` tree's trunk (from
   `out_ready_root` to `out_ready_west_1`) on M2, 37.2 ps of wire against
   14.7 ps in trial 9A where it ran on M5 and M6; the global route read
