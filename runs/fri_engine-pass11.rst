@@ -102,6 +102,46 @@ Here every wire was routed again on the guides, after the hold repair had
 judged the routed extraction of the route stage, so hold lost 18 ps
 against the repair's 5 ps target; which paths lost it was not read.
 
+Slew on the ECO's routed database
+---------------------------------
+
+A probe session of our own (not a sign-off run; the script of pass 9's
+probe, pointed at the ECO's ``5_route.odb`` and its exit extraction
+``5_4_eco.spef``, the flow's SDC with ``scan_en`` free) listed the pins
+over 320 ps at SS: 4 pins on 4 nets, against 72 report lines on 38 nets
+in pass 9's probe before its ECO and 71 pins in pass 9's sign-off::
+
+    PROBE port_cross_net_196   1 pins worst port_cross_196/A 338.17 driver wire17586/Y BUFx12f_ASAP7_75t_L
+    PROBE port_cross_net_952   1 pins worst output2122/A 326.73 driver port_cross_952/Y BUFx12f_ASAP7_75t_L
+    PROBE port_cross_net_31    1 pins worst port_cross_31/A 323.29 driver wire17765/Y BUFx12f_ASAP7_75t_L
+    PROBE _00398_              1 pins worst place22601/A 322.63 driver u_egress.read_select[1]$_SDFFE_PN0P_/QN SDFHx4_ASAP7_75t_L
+
+Three are port wires behind BUFx12f drivers that the ECO left at their
+size, so its view, on the route stage's extraction, did not find them over
+its 288 ps in any round (it sizes up every driver of such a net that has a
+larger size); the fourth is
+the SDFHx4 output that the ECO left as it was. TT and FF were not probed.
+Sign-off's own count is the one that counts and had not been read.
+
+Hold on the ECO's routed database
+---------------------------------
+
+The same probe set-up, with ``scan_en`` held as in the flow's SDC, read the
+worst hold as -13.6 ps, and two endpoints under 0, both at FF and both
+from ``in_data`` ports into ingress slots::
+
+    u_ingress.g_slot[2].slot_data[8]$_DFF_P_/D   -13.57 (VIOLATED)
+    u_ingress.g_slot[3].slot_data[4]$_DFF_P_/D    -0.81 (VIOLATED)
+
+The worst runs ``in_data[264]`` -> ``input870`` (BUFx24) ->
+``port_cross_312`` -> ``place23717`` -> the register, with 30.0 ps on the
+wire of ``port_cross_net_312``. That net is one of the 35 with double width
+and spacing (``FLW-1071 ... port_cross_net_312 over a limit with input870``):
+the hold repair judged it on the route stage's narrow wire, and the wide
+wire is faster. Every other group met hold in the probe (clk_axi +3.46 ps,
+clk_fabric +1.44 ps at worst). Two hold buffers on the routed database
+would be the ECO that the next pass needs; none was made.
+
 The lane's release run
 ----------------------
 

@@ -64,7 +64,11 @@ repeated pass 10 to the detailed route, and the ECO's route passed the pin
 that had stopped passes 9 and 10 but ended after 47 passes with 63 router
 markers, all *Rect Only* on the 35 wires that the ECO gives double width,
 and its own extraction read setup +4.7 ps and hold -13.3 ps (see its run
-record). No sign-off figure of passes 10 and 11 exists at this commit; the
+record). A probe session of our own on the ECO's routed database and
+extraction (not sign-off) found 4 pins over the slew limit at SS (pass 9's
+sign-off: 71) and two hold misses at FF from `in_data` ports into ingress
+slots (-13.57 and -0.81 ps), the worse behind one of the double-width
+wires. No sign-off figure of passes 10 and 11 exists at this commit; the
 figures below are pass 9's.
 The lane's level also passed `signoff run --release` on pass 11's lane
 (SIGNOFF PASS, 28 checks).
