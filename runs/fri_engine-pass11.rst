@@ -157,4 +157,8 @@ State at this record
 
 The top's final stage was running when this record was written; its
 sign-off and the own checks had not run, and runs/signoff.csv holds pass
-9's top figures.
+9's top figures. No layout picture or report excerpt of pass 11 is
+committed, since they are drawn from the final stage and the sign-off run;
+its global route is pass 10's (1,435,806 um to the digit), whose congestion
+map is in the record *fri_engine pass 10*. The probe scripts above are
+scratch scripts outside the repository.
