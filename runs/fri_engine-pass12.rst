@@ -131,11 +131,14 @@ runs/signoff.csv was not taken from this run, since the top is not signed
 off; the working tree's copy that ``--record`` changed was left there.
 
 Of the own checks that ran beside it, the flat timing check failed on the
-same setup path (-1.93 ps at SS), and the scan trace failed on chain 32
-(``flop 10 is u_egress.g_entry[5].g_slot[0].stored[17], the file has
-...stored[29]``, 760 flops traced and listed); that miss was not traced
-further in this session. The figures check was not reached, since the make
-stopped on those errors.
+same setup path (-1.93 ps at SS). The scan shift simulation and the chain
+trace passed (``TRACE PASS``, every chain as listed), and both were seen to
+fail on their planted faults: the trace's on a chain file with flops 10 and
+11 of chain 32 swapped (``FAIL chain 32: flop 10 is
+u_egress.g_entry[5].g_slot[0].stored[17]``, the expected failure of the
+negative test, which an earlier version of this record misread as a miss of
+the real trace). The figures check was not reached, since the make stopped
+on the flat timing error.
 
 After the run
 -------------

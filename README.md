@@ -88,8 +88,8 @@ passes, and sign-off gave SIGNOFF FAIL with 27 checks passed, routing and
 drc among them, and two failed: slack (setup -1.93 ps at SS on one
 endpoint, `u_egress.g_out[3].stored[123]`; hold met, +3.3 ps at FF) and
 electrical (slew 346.4 and 350.7 ps at SS on two pins behind the hold
-buffer `hold26674`). Its flat timing check failed on the same setup path
-and its scan trace on chain 32 (not traced yet). A post-route stage of
+buffer `hold26674`). Its flat timing check failed on the same setup path;
+its scan shift and chain trace passed. A post-route stage of
 threshold swaps written from these two misses (commit `8329df0`) cleared
 both in a session of our own on pass 12's ECO database (setup +1.85 ps, no
 slew pin); no clean build has it yet. The figures below are pass 9's, the
@@ -178,9 +178,6 @@ columns.*
   routed with no marker in about 95 minutes and passed routing and drc.
   The hold repair behind those nets takes 20 ps more uncertainty, which
   put in about 1,675 hold cells (pass 11: about 629).
-- Pass 12's scan trace fails on chain 32 (flop 10 is
-  `u_egress.g_entry[5].g_slot[0].stored[17]` in the netlist and `stored[29]`
-  in the chain file); not traced. Pass 9's trace passed.
 - Pass 9's router ended with 1,943 markers that sign-off's routing and DRC
   checks did not find; that difference was not traced.
 - Pass 9's global route put 66 um of the `out_ready` tree's trunk (from
