@@ -140,6 +140,19 @@ negative test, which an earlier version of this record misread as a miss of
 the real trace). The figures check was not reached, since the make stopped
 on the flat timing error.
 
+Pictures and excerpts: the final layout as drawn by
+flow/fri_engine/layout_images.tcl on the build's ``final.odb`` is
+runs/img/fri_engine_pass12_layout.png (scaled to 800 pixels wide), and the
+worst paths of the build's sign-off run are in
+runs/excerpts/fri_engine-pass12.txt (flow/common/path_excerpts.py on the
+build's ``signoff`` folder), both made in the session after the run.
+
+.. figure:: img/fri_engine_pass12_layout.png
+
+   fri_engine pass 12's final layout, cells and signal wires without the
+   supply straps, drawn as pass 11's: the top's port wires on M7 over the
+   south lanes and two north lanes, the spine's cells between the rows.
+
 After the run
 -------------
 
