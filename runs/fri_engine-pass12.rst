@@ -163,5 +163,10 @@ extraction: it swapped ``hold26674`` to HB4xp67 SL and ``place22587`` to
 BUFx3 SL; the slew pins went from 2 to 0 and setup from -1.93 to +1.85 ps,
 hold +1.69 ps, in that session's view. Its setup loop stopped at +1.85 ps
 instead of going on to its 5 ps target because it read the slack in the
-wrong unit, which the commit fixes; the fixed loop has not run. No clean
-build has the stage yet.
+wrong unit, which the commit fixes. The fixed stage, run in the next
+session on the same database and extraction (4 threads), swapped three
+cells: ``hold26674`` to HB4xp67 SL (slew pins 2 to 0), ``place22587`` to
+BUFx3 SL (``u_egress.g_out[3].stored[123]`` -1.93 to +11.51 ps) and
+``place22554`` to BUFx2 SL (``stored[116]`` +1.85 to +25.54 ps), and ended
+at setup +11.51 ps and hold +1.69 ps in that session's view. Pass 13 is
+the first clean build with the stage.
