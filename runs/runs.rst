@@ -28,7 +28,8 @@ release row is ``signoff run --release`` on the same lane layout. Pass
 11's sign-off row is ``signoff run`` on the build's final layout, run in
 the next session with an output folder of its own and without
 ``--record``, since the build's own sign-off was stopped with the session
-that ran it; its DRC count is the router's 63 markers and 72 of the deck's. Pass 8 is the clean build, ``make signoff``
+that ran it; its DRC count is the router's 63 markers and 72 of the deck's. Pass 13's ECO row is the post-route swap stage's view on the ECO's exit
+extraction, after a route with no marker. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -89,6 +90,9 @@ fri_engine pass-11 (sign-off)  sign-off        +4.7            0             -12
 fri_lane pass-12 (clean)       sign-off        +9.3            0             +6.8           0         0          3,904
 fri_engine pass-12 (ECO)       ECO route       -1.9            --            +1.6           --        0 rtr      --
 fri_engine pass-12 (clean)     sign-off        -1.9            -1.9          +3.3           0         0          6,263
+fri_lane pass-13 (clean)       sign-off        +9.3            0             +6.8           0         0          3,904
+fri_engine pass-13 (ECO)       ECO swaps       +11.5           --            +1.6           --        0 rtr      --
+fri_engine pass-13 (clean)     sign-off        +11.5           0             +3.3           0         0          6,263
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -102,5 +106,6 @@ M7 over the lanes*, *fri_engine pass 7: the ECO's view of what it changes,
 and the lanes' clock*, *fri_engine pass 8: the clean build*, *fri_engine pass 9: the clean build* (trials 9A to 9C included),
 *fri_engine pass 10: the clean build* (not ended at landing),
 *fri_engine pass 11: the clean build, ECO routed from the guides*,
-*fri_engine pass 12: the clean build, ECO rules of spacing alone*, and the cell counts in *First synthesis and the
+*fri_engine pass 12: the clean build, ECO rules of spacing alone*,
+*fri_engine pass 13: the clean build with the post-route swaps*, and the cell counts in *First synthesis and the
 lane count*.
