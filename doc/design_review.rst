@@ -101,8 +101,10 @@ top-level testbench, selected with ``+test=`` (for example
      - Each bump is fed as points across its pad on the M9 strap under it, the
        M8 and M9 straps over the lanes are sized for the macros' load, and the
        limit is split 2.0% at the top and 0.5% in a lane.
-     - IR check of the top with the bump sources and the workload's power, and
-       of the lane (to be run)
+     - IR check of the top with the bump sources and the workload's power,
+       and of the lane: pass 13's sign-off runs, top VDD 1.822% and VSS
+       1.854% (limit 2.0), lane 0.363% and 0.397% (limit 0.5), their sum
+       2.185% and 2.252% (``make check-figures``, limit 2.5)
    * - R9
      - Spine registers one buffer off a tap saw about 40 ps of insertion, the
        lanes' registers 150 to 300 ps. Skew was 110 to 260 ps, and hold into a
@@ -122,7 +124,8 @@ top-level testbench, selected with ``+test=`` (for example
        ceilings stay at twice the estimates. The Karatsuba structure is held by
        the RTL, and the first synthesis's counts are compared with 26,000 and
        17,000 before LANES is set.
-     - cell counts of the first synthesis in the runs table (to be run)
+     - cell counts of the first synthesis in the run record *First
+       synthesis and the lane count*
    * - R11
      - A round goal of 272 cycles let seven stall cycles per round pass.
      - low
@@ -491,7 +494,9 @@ top-level testbench, selected with ``+test=`` (for example
        the lanes on M7 at global route, for example alone and ahead of the
        rest, would remove the cause and is not done.
      - pass 9's routed database in probe sessions and the ECO's own view
-       (its record, and the ECO commits); pass 10's sign-off (*to be run*)
+       (its record, and the ECO commits); pass 13's sign-off, no pin over
+       the slew limit at any corner (the ECO's spacing rules since pass 12,
+       R38)
    * - R36
      - Pass 9's flat timing missed hold at FF by 3.75 ps from
        ``u_xbar.g_lane[5].data[63]`` into lane 5's ``control.rx_data_q[63]``;
@@ -504,7 +509,9 @@ top-level testbench, selected with ``+test=`` (for example
        SDC's: on pass 9's database the worst hold into the 1,328 lane
        inputs went from +7.5 to -0.5 ps in the repair's view, and the
        repair put in 105 hold buffers against pass 9's 96.
-     - ``make check-flat-timing`` on pass 10's layouts (*to be run*)
+     - ``make check-flat-timing`` on pass 11's layouts (+1.60 ps into the
+       lanes at FF) and pass 13's (+2.70 ps at FF, into lane 5's
+       ``control.rx_data_q[83]``)
    * - R37
      - The flat check's reference register without a clock. A stand-in for
        sta that holds the chosen clk_core register's clock pin at 0 before
@@ -541,6 +548,9 @@ top-level testbench, selected with ``+test=`` (for example
        alone (commit ``a764c6d``). In pass 12 the ECO's route with them
        ended with no marker after 5 passes and sign-off's routing and drc
        passed; sign-off failed setup by 1.93 ps and slew on two pins behind
-       hold cells, which a post-route swap stage (``8329df0``) addresses,
-       not yet in a clean build.
-     - run record *fri_engine pass 11*
+       hold cells, which a post-route swap stage (``8329df0``) addresses.
+       In pass 13, the first clean build with that stage, three threshold
+       swaps took setup to +11.5 ps and the two slew pins under the limit,
+       and both levels ended in SIGNOFF PASS.
+     - run records *fri_engine pass 11*, *fri_engine pass 12* and
+       *fri_engine pass 13*

@@ -115,12 +115,14 @@ has a row with its size in bytes, its SHA-256, its level's run and the commit.
 A file in ``build/handoff`` that this hand-off did not make fails the target,
 so no stale view is handed over.
 
-The last hand-off was collected from run fri_engine pass-9's build, whose top
-ended in SIGNOFF FAIL, so its top views were marked NOT SIGNOFF PASS (34 files;
-the withdrawn-shape check read 349 files and found no reference). The
-manifest's commit is that of the checkout in which ``make handoff`` runs; it
-is the build's own commit only when the build was made in that checkout, as
-in a release run.
+The release hand-off was collected from run fri_engine pass 13's build, in
+which both levels ended in SIGNOFF PASS: 34 files, both levels' lines
+SIGNOFF PASS, and the withdrawn-shape check read 349 files and found no
+reference. Its manifest is committed as runs/handoff_manifest.txt. The
+manifest's commit is that of the checkout in which ``make handoff`` runs
+(``ab11765``); the build was made in the same checkout at ``6e1b469``, and
+the commits between change only run records and runs/signoff.csv, which no
+stage reads.
 
 The withdrawn 256x128 shape
 ---------------------------

@@ -7,10 +7,10 @@ reset each, and its ports and registers are given in *Umangite-FRI interface*.
 These notes give what the chip around it must provide and what it may assume.
 The files handed over are listed in *Umangite-FRI hand-off*.
 
-The top is not signed off yet. The latest hand-off was collected from run
-fri_engine pass-9's build, whose top ended in SIGNOFF FAIL on slew; its views
-are marked so in the manifest. The port strips, pins and power grid described
-below are those of pass 9's layout and of the present scripts.
+Both levels are signed off (SIGNOFF PASS) in run fri_engine pass 13, a
+clean ``make signoff`` at commit ``6e1b469``, and the hand-off was collected
+from that build. The port strips, pins and power grid described below are
+those of that layout.
 
 Clocks
 ------
@@ -242,25 +242,27 @@ carries a 10% derate and its figures there are estimates.
 Figures
 -------
 
-Every figure below will come from the release run, the sign-off run that ends
-in SIGNOFF PASS. Until then the table gives the latest whole run, fri_engine
-pass-9, the clean build, which ended in SIGNOFF FAIL on slew alone. Figures
-through the macros are estimates. The hand-off views have not been collected
-from it.
+Every figure below comes from run fri_engine pass 13 (commit ``6e1b469``),
+whose sign-off runs ended in SIGNOFF PASS on both levels. Figures through
+the macros are estimates, since the macro has only a typical view.
 
 =========================  ==============================================  ============
-Figure                     Latest                                          Run
+Figure                     Signed off                                      Run
 =========================  ==============================================  ============
 Outline                    726.84 x 363.42 um (264,148 um2)                fixed at RTL
                                                                            freeze
-Top cell area              6,144 um2, the lanes left out                   pass-9
-Power on the workload      459.8 mW, 437.2 mW of it in the 80 macros       pass-9
-Setup slack at SS          +10.9 ps inside, +17.8 ps at the outputs        pass-9
-Setup slack at TT          +132.5 ps inside, +85.5 ps at the outputs       pass-9
-Setup slack at FF          +179.4 ps inside, +123.2 ps at the outputs      pass-9
-Hold slack, worst          +0.2 ps at SS, +4.2 ps at TT, +1.4 ps at FF     pass-9
-Port registers' skew       clk_core 42.9 ps, clk_fabric 33.7 ps at SS      pass-9
-Drop, top's share          VDD 1.822%, VSS 1.854%, against 2.0%            pass-9
-Round of a full tile and   268 and 9 cycles, on RTL and on pass 8's        pass-8
-fold latency               final netlists (``make engine-rate``)
+Top cell area              6,262.6 um2, the lanes left out                 pass 13
+Lane cell area             3,904.0 um2 a lane, with 10 macros              pass 13
+Power on the workload      459.9 mW at TT, 437.2 mW in the 80 macros       pass 13
+Setup slack at SS          +11.5 ps inside, +38.8 ps at the outputs        pass 13
+Setup slack at TT          +136.6 ps inside, +126.5 ps at the outputs      pass 13
+Setup slack at FF          +183.6 ps inside, +176.8 ps at the outputs      pass 13
+Hold slack, worst          +6.2 ps at SS, +6.9 ps at TT, +3.3 ps at FF     pass 13
+Port registers' skew       clk_core 44.9 ps, clk_fabric 33.3 ps,           pass 13
+                           clk_axi 12.5 ps at SS
+Core skew, flat            86.77 ps at SS, 72.67 ps at FF                  pass 13
+Drop, top's share          VDD 1.822%, VSS 1.854%, against 2.0%            pass 13
+Drop, top plus lane        VDD 2.185%, VSS 2.252%, against 2.5%            pass 13
+Round of a full tile and   268 and 9 cycles, on RTL and on the final       pass 13
+fold latency               netlists (``make engine-rate``)
 =========================  ==============================================  ============
