@@ -62,8 +62,8 @@ Each reset may also be asserted alone, in any cycle. What each does alone is in
   answered with ``OKAY`` stay in the basis memories, since no reset clears the
   macros.
 * After ``rst_fabric_n`` the running job ends with code 7, and the pass-through
-  drops what it held. Beats presented from the first cycle after the reset on
-  are carried.
+  carries no beat presented during the reset. Beats presented from the first
+  cycle after the reset on are carried.
 * After ``rst_axi_n`` the registers and ``irq`` are cleared and a waiting
   response is dropped, but a running job goes on. Software sets ``IRQ_EN`` and
   ``JOB_CFG`` again and reads ``STATUS`` to find out whether a job is still

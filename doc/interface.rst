@@ -123,7 +123,10 @@ between two ``sts_`` events is the difference between the events.
 
 * ``sts_round_start`` pulses in the first cycle in which a round may start,
   that is, when its challenge is held in the core's view and its source buffer
-  is complete. The sequencer starts the round in that cycle.
+  is complete. The sequencer starts the round in that cycle. With its challenge
+  held, a round starts 3 cycles after the previous round's last write, and the
+  first round of a loaded tile 6 cycles after the cycle in which its last
+  ingress beat is taken.
 * ``sts_read[l]`` pulses when lane ``l`` presents the read address of a pair,
   or in a straddling round the read of its own element, as the lower lane or the
   partner.
@@ -141,7 +144,7 @@ Pass-through
 
 A beat on ``hash_in`` appears on ``hash_out`` exactly two ``clk_fabric`` cycles
 later, unchanged. There is no ready. ``hash_out_data`` holds the last beat while
-``hash_out_valid`` is low.
+``hash_out_valid`` is low, through a fabric reset too.
 
 Challenges
 ~~~~~~~~~~
@@ -159,8 +162,9 @@ nothing.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. A write applies the bytes
-whose ``WSTRB`` bit is set. Reads of write-only bits return 0.
+Addresses are byte addresses of 32-bit registers, and address bits 1:0 are
+ignored. A write applies the bytes whose ``WSTRB`` bit is set. Reads of
+write-only bits return 0. Reserved bits read as 0 and ignore writes.
 
 =======  ===============  ======  =================================================
 Offset   Name             Access  Function
@@ -261,14 +265,17 @@ broken. Otherwise ``BUSY`` rises and the tiles are processed one after another.
 For each tile, unless ``RESIDENT`` is set, the engine takes 1,024 ingress beats.
 It then folds the tile by the ``R`` rounds ``FIRST`` to ``FIRST + R - 1`` and
 sends the live elements out on egress. A tile's load starts only after the
-previous tile's egress has been issued. When the last tile has left, the job's
+previous tile's egress has been issued. When the last tile's last egress beat
+has been taken, the job's
 ``R`` challenges are released, ``BUSY`` falls and the done interrupt bit is
 set. The last tile then stays resident, with ``NEXT_ROUND`` equal to
 ``FIRST + R``.
 
 A round may start when its challenge entry is held and its source buffer is
 complete, that is, after the load's last write or the previous round's last
-write. Only the job's first tile can wait for a challenge, because later tiles
+write. With the challenge held, a round starts 3 cycles after the previous
+round's last write, and the first round of a loaded tile 6 cycles after the
+cycle in which its last ingress beat is taken. Only the job's first tile can wait for a challenge, because later tiles
 reuse the same entries.
 
 Every tile of a job is folded with the same twiddles, from the basis images
@@ -315,9 +322,9 @@ Reset             Minimum length        What it does alone
 ``rst_core_n``    16 ``clk_core``       aborts the running job without releasing challenges,
                                         clears the challenge buffer's pointers on both sides,
                                         forgets the resident tile, drops egress beats not yet
-                                        taken, and answers a waiting ``START`` or ``BASIS_CMD``
-                                        with ``SLVERR``; it clears ``ERROR`` and sets no
-                                        interrupt bit
+                                        taken, answers a waiting ``START`` or ``BASIS_CMD``
+                                        with ``SLVERR`` and records nothing, and clears
+                                        ``ERROR``
 ``rst_axi_n``     8 ``clk_axi``         clears the registers and ``irq``, and drops an
                                         outstanding response; a running job goes on, and a basis
                                         write already passed to a lane still completes
@@ -332,10 +339,13 @@ While the register domain is in reset ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. While the
 fabric domain is in reset ``chal_ready`` and ``hash_out_valid`` are low.
 ``chal_ready`` rises only after both the core and the fabric domain are out of
-reset. While either is in reset, a ``START`` is refused with code 6.
+reset. While either is in reset, a ``START`` is refused with code 6. A
+``START`` written while the core domain is in reset is answered ``SLVERR`` and
+refused with code 6.
 
 A reset takes effect inside its domain within 4 cycles of its assertion, and the
-other domains see it within 8 cycles of their own clocks. An access in the first
+other domains see it within 8 cycles of their own clocks. A done or error event
+in the first 3 ``clk_axi`` cycles after ``rst_axi_n`` rises may set no bit. An access in the first
 cycle after a reset ends is allowed. It is taken once the logic behind the port
 has left reset, with one exception: the pass-through's first stage takes
 ``rst_fabric_n`` straight from its port, so a beat presented in the first cycle
