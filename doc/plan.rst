@@ -457,8 +457,11 @@ Modes
 
 There are two modes, ``func`` and ``shift``. In ``shift`` every clock port
 carries the 100 MHz scan clock (10 ns, with 300 ps of setup and 8 ps of hold
-uncertainty) and the tester holds ``scan_en`` at 1. Both modes are signed off at
-the slow and the fast corner.
+uncertainty) and the tester holds ``scan_en`` at 1. The shift SDC describes
+this as one clock, with ``clk_axi`` and ``clk_fabric`` defined as copies of
+``clk_core`` at their own ports, so the three domains are synchronous in this
+mode and the functional paths between them are timed. Both modes are signed
+off at the slow and the fast corner.
 
 The shift mode's SDC does not hold ``scan_en`` by case analysis. It times it
 as an input with half the shift cycle outside, like the other ports, so that

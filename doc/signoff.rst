@@ -60,7 +60,7 @@ each of the eight instances, reads the mode's top SDC with the trees built, and
 propagates the clocks. The fakeram arcs carry the lane's 10% derate. A
 register's clk_core arrival is the mean of its early and late arrival, and core
 skew is the latest less the earliest over every core flip-flop of the top and
-the lanes. In shift mode ``scan_en`` is left free rather than held at 1,
+the lanes. The shift SDC leaves ``scan_en`` free, as sign-off reads it,
 because OpenSTA passes no rising edge through a clock gate whose test enable is
 constant, which would leave most shift paths untimed. A free ``scan_en`` times
 the shift paths and the capture paths together at the shift period.

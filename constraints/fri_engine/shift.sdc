@@ -1,11 +1,12 @@
 # fri_engine scan shift mode, in ps and fF
 
-# Every clock port carries the 100 MHz scan clock from the tester. The three
-# clocks keep their names and share one waveform, so they are synchronous here.
+# The tester drives one 100 MHz scan clock onto every clock port, in phase.
+# clk_axi and clk_fabric are copies of clk_core at their own ports, so the
+# three domains are one synchronous clock in this mode and keep their names.
 set shift_period 10000
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
-create_clock -name clk_axi -period $shift_period [get_ports clk_axi]
-create_clock -name clk_fabric -period $shift_period [get_ports clk_fabric]
+create_generated_clock -name clk_axi -source [get_ports clk_core] -divide_by 1 [get_ports clk_axi]
+create_generated_clock -name clk_fabric -source [get_ports clk_core] -divide_by 1 [get_ports clk_fabric]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -91,13 +92,10 @@ foreach {edge chains} [list $core_edge $core_chains $fabric_edge {40 41} $axi_ed
   shift_budget $edge $outside $inputs $outputs
 }
 
-# scan_en is high for the whole shift. Left free here, it let sign-off's
-# crossing check read the functional paths between the clock ports, which
-# carry separate tester clocks in this mode (2,992 crossings on pass 6). Its
-# own paths, the tree and the clock gates' test enables, are timed by the
-# flat check, which reads this mode with scan_en free. The tester sets it a
-# shift cycle ahead of the first shift edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, but it is left free here. Held at 1,
+# the clock gates' SE would pass no rising edge in OpenSTA and leave every
+# gated register untimed. The tester sets it a shift cycle ahead of the first
+# shift edge.
 shift_budget $core_edge $outside [get_ports scan_en] {}
 
 shift_budget $core_edge $outside \

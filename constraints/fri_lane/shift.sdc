@@ -6,8 +6,9 @@ create_clock -name clk_core -period $clk_period [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Shift mode holds scan_en high, which opens every clock gate and selects SI at every flop.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, but it is left free here. Held at 1,
+# the clock gates' SE would pass no rising edge in OpenSTA and leave every
+# gated register untimed.
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -25,8 +25,8 @@ EXPECTED_WARNINGS = [
     re.compile(r"^Warning 1212: \S+/asap7sc7p5t_\w+\.lib(\.gz)? line \d+, timing group from output port\.$"),
     # physical-only cells have no Liberty
     re.compile(r"^Warning 198: \S+ line \d+, module (TAPCELL|FILLER|DECAP)\w* not found\. Creating black box for \S+\.$"),
-    # clk_axi is defined at its own port, which no path from clk_core reaches
-    re.compile(r"^Warning 1062: generated clock clk_axi source pin clk_axi missing paths from master clock clk_core\.$"),
+    # clk_axi, and clk_fabric in shift mode, are defined at their own ports, which no path from clk_core reaches
+    re.compile(r"^Warning 1062: generated clock (clk_axi|clk_fabric) source pin \1 missing paths from master clock clk_core\.$"),
 ]
 
 NAME = r"(\S+)"

@@ -144,19 +144,9 @@ read_sdc [setting FLAT_SDC]
 trace remove execution source leave skip_lane_registers
 set_propagated_clock [all_clocks]
 
-# With scan_en held at 1, OpenSTA passes no rising edge through an ICG, which
-# leaves the gated registers' shift paths untimed. Shift mode is timed with
-# scan_en free instead, which times the shift paths and the capture paths
-# together at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
-# reference of the port budgets, as the helper chose it while the SDC was read.
-# Its arrival is read with scan_en free in shift mode: held at 1, it leaves a
-# register behind a clock gate without a clock edge. On pass 8's final
-# layouts the check stopped here in shift mode on a Tcl domain error, the mean
-# of an arrival that was no number.
+# reference of the port budgets, as the helper chose it while the SDC was read
+# On pass 8's final layouts the check stopped here in shift mode on a Tcl
+# domain error, the mean of an arrival that was no number.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![info exists ::reference_count($name,top)]} {
@@ -246,9 +236,8 @@ puts "flat_timing: exchange reported at [clock format [clock seconds] -format %T
 # clk_core arrival at every core register
 # A register's arrival is the mean of its early and late arrival, so the
 # derates do not count as skew. A register that the clock's rising edge does
-# not reach is counted apart: with scan_en held at 1, sta disables the clock
-# gate's unconditional CLK to GCLK arc and keeps only its conditional falling
-# arc, so no rising edge passes a clock gate in shift mode.
+# not reach is counted apart: with a clock gate's SE or ENA held at 1, sta
+# passes no rising edge through it.
 set clock [get_clocks clk_core]
 set count(top) 0
 set count(lane) 0
