@@ -48,6 +48,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=axi_reset",
+      "+test=core_reset_error",
+      "+test=start_held_reset",
       "+test=min_resets",
       "+test=backpressure",
       "+test=axi_traffic"

@@ -1825,6 +1825,135 @@ module fri_engine_tb;
       expect_idle_status(0);
     endtask
 
+    // ERROR after a core reset alone, and a START refused while the core is held in reset
+    static task test_core_reset_error();
+      watchdog_cycles = 20000;
+      bring_up();
+
+      // refusal, then a core reset with nothing waiting
+      expect_refusal(0, 0, 1'b0, 1, 2, 0);
+      clear_irq();
+      core_reset(CORE_RESET_MIN);
+      core_step(100);
+      expect_register(REG_ERROR, 32'h0, 32'hF, "core reset after a refusal: ");
+      expect_register(REG_IRQ_STATUS, 32'h0, 32'h3, "core reset after a refusal: ");
+      if (irq)
+        fail("irq high after a core reset alone");
+
+      // START while the core is held in reset
+      core_step();
+      assert_core_reset();
+      core_step(RESET_EFFECT + 2 * RESET_CROSS);
+      write_register(REG_CTRL, 32'h1, RESP_SLVERR);
+      axi_step(4);
+      expect_register(REG_ERROR, 6, 32'hF, "START during a core reset: ");
+      expect_register(REG_IRQ_STATUS, 32'h2, 32'h3, "START during a core reset: ");
+      if (!irq)
+        fail("START during a core reset: irq low with the error bit enabled");
+      drive_rst_core_n = 1'b1;
+      core_step(20);
+
+      // a later core reset clears code 6 as well
+      clear_irq();
+      core_reset(CORE_RESET_MIN);
+      core_step(100);
+      expect_register(REG_ERROR, 32'h0, 32'hF, "core reset after a code 6: ");
+      expect_register(REG_IRQ_STATUS, 32'h0, 32'h3, "core reset after a code 6: ");
+      expect_idle_status(0);
+    endtask
+
+    // START held off in the core by an aborted job's error event, then answered by a core reset
+    static task test_start_held_reset();
+      beat_t job_beats [$];
+      logic [1:0] response;
+      logic [31:0] status;
+      int writes;
+      int answers;
+      int waited = 0;
+      bit busy_before;
+      bit busy_after;
+      watchdog_cycles = 20000;
+      bring_up();
+      load_basis(8, 11);
+      queue_challenges(4);
+      wait_challenges(4);
+      next_tile_index = 4;
+
+      // rounds 8 to 11 of a new tile, whose single beat waits for out_ready
+      egress_hold_beat = egress_beats_taken;
+      egress_hold_until = 1 << 30;
+      start_job(8, 4, 1'b0, 1, job_beats);
+      while (!out_valid && waited < 5000) begin
+        core_step();
+        waited++;
+      end
+      if (waited >= 5000)
+        fail("the job's beat never came");
+
+      // fabric reset: the job aborts and waits for its issued beat
+      fabric_reset(FABRIC_RESET_MIN);
+      status = STATUS_CHAL_RESET;
+      for (int i = 0; i < 100 && (status & STATUS_CHAL_RESET) != 0; i++)
+        read_register(REG_STATUS, status);
+      if ((status & STATUS_CHAL_RESET) != 0)
+        fail("STATUS.CHAL_RESET still set after the fabric reset");
+      if ((status & STATUS_BUSY) == 0)
+        fail("the aborted job ended before its beat was taken");
+      write_register(REG_JOB_CFG, job_word(8, 4, 1'b0, 1));
+
+      // an aborted job releases nothing
+      if (egress_expected.size() == 1)
+        egress_expected[0].release_count = 0;
+      else
+        fail($sformatf("%0d egress beats expected from the aborted job, not 1", egress_expected.size()));
+
+      // The beat is taken in the cycle before the START's handshake, so the
+      // job ends in the handshake cycle and its error event holds the START
+      // off in the core for two cycles. The core reset comes in the cycle
+      // after the handshake, before the core can answer.
+      axi_step();
+      egress_hold_until = core_cycle + 1;
+      writes = axi_aw_count;
+      answers = axi_b_count;
+      fork
+        axi_write(REG_CTRL, 32'h1, response, 4'hF, 1'b1, 1'b1);
+        begin
+          while (axi_aw_count == writes)
+            core_step();
+          assert_core_reset();
+          if (axi_b_count != answers)
+            fail("START answered before the core reset");
+          core_step();
+          busy_before = sts_busy;
+          core_step();
+          busy_after = sts_busy;
+          core_step(CORE_RESET_MIN - 2);
+          drive_rst_core_n = 1'b1;
+        end
+      join
+      egress_hold_beat = -1;
+
+      // sts_busy falls two cycles after the job's end, between the two samples
+      if (!busy_before || busy_after)
+        fail("the aborted job did not end in the cycle of the START's handshake, so the START was not held off");
+      if (response !== RESP_SLVERR)
+        fail($sformatf("START waiting through a core reset answered %b", response));
+      core_step(100);
+      expect_register(REG_ERROR, 32'h0, 32'hF, "START answered by a core reset: ");
+      // The abort's error event sets the error bit just before the reset's
+      // answer, and no write is taken while the START waits, so the bit seen
+      // here is the abort's.
+      expect_register(REG_IRQ_STATUS, 32'h2, 32'h3, "START answered by a core reset: ");
+      clear_irq();
+      expect_idle_status(0);
+
+      // normal operation afterwards
+      queue_challenges(4);
+      wait_challenges(4);
+      run_job(8, 4, 1'b0, 1);
+      expect_idle_status(0);
+    endtask
+
     // every reset at its minimum length, alone and together, after random traffic
     static task random_traffic(int cycles);
       logic [31:0] data;
@@ -2135,6 +2264,8 @@ module fri_engine_tb;
         "core_reset": test_core_reset();
         "fabric_reset": test_fabric_reset();
         "axi_reset": test_axi_reset();
+        "core_reset_error": test_core_reset_error();
+        "start_held_reset": test_start_held_reset();
         "min_resets": test_min_resets();
         "backpressure": test_backpressure();
         "axi_traffic": test_axi_traffic();
