@@ -2,8 +2,10 @@
 // clk_axi is clk_core divided by two with aligned edges, so core signals are read here
 // directly and no synchronizer is needed. START and BASIS_CMD become level requests that
 // stay up until the core acknowledges them or the core domain is seen in reset, and only
-// then is the write answered. The core stretches its event pulses to two core cycles,
-// which this side samples exactly once.
+// then is the write answered. A request that the core's reset answers records no error.
+// The core stretches its event pulses to two core cycles, which this side samples exactly
+// once. The first cycle in which the core is seen in reset clears ERROR, after any event
+// that the core raised before its reset (Umangite-FRI interface, Resets).
 module axil_regs (
   input  logic         clk_axi,
   input  logic         rst_n,
@@ -77,10 +79,14 @@ module axil_regs (
   logic [3:0]   error;
   logic [31:0]  job_config;
   logic         core_in_reset;
+  logic         core_was_in_reset;
+  logic         core_reset_seen;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign core_in_reset = !core_rst_n;
+  // first cycle of a core reset
+  assign core_reset_seen = core_in_reset && !core_was_in_reset;
 
   // write decode
   logic       write_take;
@@ -220,7 +226,7 @@ module axil_regs (
   logic [1:0] irq_clear;
   logic       error_set;
 
-  assign error_set = event_error || start_refused_now || start_failed;
+  assign error_set = event_error || start_refused_now;
 
   always_comb begin
     irq_enable_next = irq_enable;
@@ -236,20 +242,27 @@ module axil_regs (
     irq_status_next = (irq_status & ~irq_clear) | {error_set, event_done};
   end
 
+  // An event_error seen in the reset's first cycle was raised before the reset, so the
+  // clear comes after it. A START written while the core is in reset is refused with
+  // code 6, in that first cycle too.
   always_ff @(posedge clk_axi) begin
     if (!rst_n) begin
-      irq_enable <= '0;
-      irq_status <= '0;
-      irq        <= 1'b0;
-      error      <= '0;
+      irq_enable        <= '0;
+      irq_status        <= '0;
+      irq               <= 1'b0;
+      error             <= '0;
+      core_was_in_reset <= 1'b0;
     end else begin
-      irq_enable <= irq_enable_next;
-      irq_status <= irq_status_next;
-      irq        <= |(irq_status_next & irq_enable_next);
-      if (event_error) begin
-        error <= error_code;
-      end else if (start_refused_now || start_failed) begin
+      irq_enable        <= irq_enable_next;
+      irq_status        <= irq_status_next;
+      irq               <= |(irq_status_next & irq_enable_next);
+      core_was_in_reset <= core_in_reset;
+      if (start_refused_now) begin
         error <= ERROR_CHALLENGE_RESET;
+      end else if (core_reset_seen) begin
+        error <= '0;
+      end else if (event_error) begin
+        error <= error_code;
       end
     end
   end
