@@ -1,7 +1,7 @@
 # out_ready to the egress output registers' load selects, as a planned buffer tree
 
 # ORFS sources this hook inside a procedure, so what the procedures below share is global.
-global block ready_dbu buffer_cells
+global block ready_dbu buffer_cells cone_bit selects
 set block [ord::get_db_block]
 set ready_dbu [$block getDbUnitsPerMicron]
 set buffer_cells {}
@@ -213,6 +213,33 @@ dict for {gate count} $cone_count {
     }
 }
 
+# Bits whose load selects a gate's output reaches, directly or through one
+# relay: a gate that is shared between registers and drives load selects.
+# Synthesis may merge pop with another term into such a gate (an AND2 that
+# fed 406 of the 512 registers on pass 14's netlist).
+proc ready_reach {output} {
+    global cone_bit
+    set reached {}
+    foreach sink [lindex [ready_fanout $output] 1] {
+        set load [$sink getInst]
+        if {[dict exists $cone_bit $load]} {
+            dict set reached [dict get $cone_bit $load] 1
+            continue
+        }
+        set relay_output [ready_output $load]
+        if {[[$load getMaster] isSequential] || $relay_output eq "NULL"} {
+            continue
+        }
+        foreach relay_sink [lindex [ready_fanout $relay_output] 1] {
+            set relay_load [$relay_sink getInst]
+            if {[dict exists $cone_bit $relay_load]} {
+                dict set reached [dict get $cone_bit $relay_load] 1
+            }
+        }
+    }
+    return [dict size $reached]
+}
+
 # pop: the first gate after out_ready whose fan-out reaches every register's load select
 set frontier [list [list $crossing {}]]
 set pop_path {}
@@ -226,14 +253,7 @@ for {set depth 0} {$depth < 4 && ![llength $pop_path] && [llength $frontier]} {i
             if {[[$gate getMaster] isSequential] || $output eq "NULL" || [lsearch $path $gate] >= 0} {
                 continue
             }
-            set reached {}
-            foreach sink [lindex [ready_fanout $output] 1] {
-                set load [$sink getInst]
-                if {[dict exists $cone_bit $load]} {
-                    dict set reached [dict get $cone_bit $load] 1
-                }
-            }
-            if {[dict size $reached] == $width} {
+            if {[ready_reach $output] == $width} {
                 lappend pop_path [concat $path [list $gate]]
             } else {
                 lappend next [list $output [concat $path [list $gate]]]
@@ -257,18 +277,41 @@ foreach gate [lrange $pop_path 0 end-1] {
 }
 incr removed [ready_unbuffer $pop_net]
 
-# load selects by bit, and the control pins
+# Load selects by bit, each with its relay or {} where pop drives it, and the
+# control pins. A relay's own pin on pop counts as a control pin, and the
+# relay is cloned at each leaf that serves its load selects.
 set selects {}
 set control {}
+set relays {}
 foreach iterm [$pop_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
     }
     set load [$iterm getInst]
     if {[dict exists $cone_bit $load]} {
-        dict lappend selects [dict get $cone_bit $load] $iterm
-    } else {
-        lappend control $iterm
+        dict lappend selects [dict get $cone_bit $load] [list $iterm {}]
+        continue
+    }
+    lappend control $iterm
+    set relay_output [ready_output $load]
+    if {[[$load getMaster] isSequential] || $relay_output eq "NULL"} {
+        continue
+    }
+    set drives_selects 0
+    foreach sink [lindex [ready_fanout $relay_output] 1] {
+        if {[dict exists $cone_bit [$sink getInst]]} {
+            set drives_selects 1
+        }
+    }
+    if {!$drives_selects} {
+        continue
+    }
+    incr removed [ready_unbuffer $relay_output]
+    dict set relays [$load getName] [list $load [$iterm getMTerm]]
+    foreach sink [$relay_output getITerms] {
+        if {![$sink isOutputSignal] && [dict exists $cone_bit [$sink getInst]]} {
+            dict lappend selects [dict get $cone_bit [$sink getInst]] [list $sink $load]
+        }
     }
 }
 if {[dict size $selects] != $width} {
@@ -277,7 +320,11 @@ if {[dict size $selects] != $width} {
 if {[llength $control] > 32} {
     utl::error FLW 1021 "pop has [llength $control] loads besides the load selects, more than the control logic should have"
 }
-foreach iterm [concat {*}[dict values $selects] $control] {
+proc ready_pins {bit} {
+    global selects
+    return [lmap item [dict get $selects $bit] {lindex $item 0}]
+}
+foreach iterm [concat [lmap item [concat {*}[dict values $selects]] {lindex $item 0}] $control] {
     $iterm disconnect
 }
 
@@ -336,12 +383,12 @@ foreach gate $pop_path {
 }
 
 # slot taps at the centre of their load selects
-set trunk_y [lindex [ready_centre [concat {*}[dict values $selects]]] 1]
+set trunk_y [lindex [ready_centre [lmap item [concat {*}[dict values $selects]] {lindex $item 0}]] 1]
 set taps {}
 for {set slot 0} {$slot < $width / $slot_width} {incr slot} {
     set pins {}
     for {set bit [expr {$slot * $slot_width}]} {$bit < ($slot + 1) * $slot_width} {incr bit} {
-        lappend pins {*}[dict get $selects $bit]
+        lappend pins {*}[ready_pins $bit]
     }
     dict set taps $slot [ready_centre $pins]
 }
@@ -384,26 +431,80 @@ dict for {slot point} $taps {
     dict set tap_of $slot [ready_buffer out_ready_tap_$slot $tap_master $x $y [ready_output [lindex $best 1]]]
 }
 
-# Leaves of 16 bits each, in order of x within the slot
+# Leaves of 16 bits each, in order of x within the slot. A relay's load
+# selects under a leaf hang on the relay's clone there, whose other inputs
+# share the relay's nets.
 set leaf_bits 16
 set leaves {}
+set clones {}
 dict for {slot tap} $tap_of {
     set bits {}
     for {set bit [expr {$slot * $slot_width}]} {$bit < ($slot + 1) * $slot_width} {incr bit} {
-        lappend bits [list [lindex [ready_centre [dict get $selects $bit]] 0] $bit]
+        lappend bits [list [lindex [ready_centre [ready_pins $bit]] 0] $bit]
     }
     set bits [lsort -real -index 0 $bits]
     for {set first 0} {$first < [llength $bits]} {incr first $leaf_bits} {
         set pins {}
+        set items {}
         foreach item [lrange $bits $first [expr {$first + $leaf_bits - 1}]] {
-            lappend pins {*}[dict get $selects [lindex $item 1]]
+            lappend pins {*}[ready_pins [lindex $item 1]]
+            lappend items {*}[dict get $selects [lindex $item 1]]
         }
         lassign [ready_centre $pins] x y
-        set leaf [ready_buffer out_ready_leaf_${slot}_[expr {$first / $leaf_bits}] $leaf_master $x $y [ready_output $tap]]
-        foreach iterm $pins {
-            $iterm connect [ready_output $leaf]
+        set leaf_name out_ready_leaf_${slot}_[expr {$first / $leaf_bits}]
+        set leaf [ready_buffer $leaf_name $leaf_master $x $y [ready_output $tap]]
+        set leaf_net [ready_output $leaf]
+        set relay_nets {}
+        foreach item $items {
+            lassign $item iterm relay
+            if {$relay eq ""} {
+                $iterm connect $leaf_net
+                continue
+            }
+            set relay_name [$relay getName]
+            if {![dict exists $relay_nets $relay_name]} {
+                lassign [dict get $relays $relay_name] relay pop_pin
+                set clone_name ${leaf_name}_relay[dict size $relay_nets]
+                set clone [odb::dbInst_create $block [$relay getMaster] $clone_name]
+                ready_place $clone $x $y
+                set clone_net [odb::dbNet_create $block ${clone_name}_net]
+                foreach relay_iterm [$relay getITerms] {
+                    set mterm [$relay_iterm getMTerm]
+                    set clone_iterm [$clone findITerm [$mterm getName]]
+                    if {[$relay_iterm isOutputSignal]} {
+                        $clone_iterm connect $clone_net
+                    } elseif {[$mterm getName] eq [$pop_pin getName]} {
+                        $clone_iterm connect $leaf_net
+                    } elseif {[$relay_iterm getNet] ne "NULL"} {
+                        $clone_iterm connect [$relay_iterm getNet]
+                    }
+                }
+                dict set relay_nets $relay_name $clone_net
+                lappend clones $clone
+            }
+            $iterm disconnect
+            $iterm connect [dict get $relay_nets $relay_name]
         }
         lappend leaves $leaf
+    }
+}
+
+# A relay left with no load goes, and its pin leaves the control pins.
+dict for {relay_name entry} $relays {
+    lassign $entry relay pop_pin
+    set relay_output [ready_output $relay]
+    set loaded 0
+    if {$relay_output ne "NULL"} {
+        foreach iterm [$relay_output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set loaded 1
+            }
+        }
+        if {!$loaded && ![llength [$relay_output getBTerms]]} {
+            set control [lsearch -all -inline -not -exact $control [$relay findITerm [$pop_pin getName]]]
+            odb::dbInst_destroy $relay
+            odb::dbNet_destroy $relay_output
+        }
     }
 }
 
@@ -452,7 +553,7 @@ proc ready_line {role inst} {
     puts [format "  %-10s %-22s %-24s (%6.1f, %6.1f)  fanout %d" $role [$inst getName] \
         [[$inst getMaster] getName] [expr {$x / double($ready_dbu)}] [expr {$y / double($ready_dbu)}] $fanout]
 }
-utl::info FLW 1024 "out_ready tree: $removed buffers removed, [llength $tree_buffers] placed, [llength $control] control pins on a buffer off the root, [llength $kept] nets dont_touch"
+utl::info FLW 1024 "out_ready tree: $removed buffers removed, [llength $tree_buffers] placed, [llength $clones] relay clones at the leaves, [llength $control] control pins on a buffer off the root, [llength $kept] nets dont_touch"
 ready_line port $port_buffer
 foreach gate $pop_path {
     ready_line pop $gate
