@@ -26,11 +26,11 @@ fri_lane,cell_area_um2,3903.98
 fri_lane,core_area_um2,20207.9
 fri_lane,die_area_um2,20345.7
 fri_lane,excepted_endpoints,0
-fri_lane,exceptions,1
+fri_lane,exceptions,0
 fri_lane,hold_slack_ns,0.006751
 fri_lane,period_ns,0.909
 fri_lane,power_mw,54.654
 fri_lane,setup_slack_ns,0.009302
 fri_lane,synth_cells,22447
-fri_lane,timed_endpoints,18718
+fri_lane,timed_endpoints,22116
 fri_lane,wire_length_um,223623
