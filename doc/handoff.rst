@@ -115,8 +115,9 @@ has a row with its size in bytes, its SHA-256, its level's run and the commit.
 A file in ``build/handoff`` that this hand-off did not make fails the target,
 so no stale view is handed over.
 
-The release hand-off was collected from run fri_engine pass 13's build, in
-which both levels ended in SIGNOFF PASS: 34 files, both levels' lines
+The last hand-off was collected from run fri_engine pass 13's build, in
+which both levels ended in SIGNOFF PASS, before the register file's
+core-reset change and the shift-mode constraints with ``scan_en`` free: 34 files, both levels' lines
 SIGNOFF PASS, and the withdrawn-shape check read 349 files and found no
 reference. Its manifest is committed as runs/handoff_manifest.txt. The
 manifest's commit is that of the checkout in which ``make handoff`` runs

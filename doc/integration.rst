@@ -7,10 +7,11 @@ reset each, and its ports and registers are given in *Umangite-FRI interface*.
 These notes give what the chip around it must provide and what it may assume.
 The files handed over are listed in *Umangite-FRI hand-off*.
 
-Both levels are signed off (SIGNOFF PASS) in run fri_engine pass 13, a
-clean ``make signoff`` at commit ``6e1b469``, and the hand-off was collected
-from that build. The port strips, pins and power grid described below are
-those of that layout.
+The port strips, pins and power grid described below are those of run
+fri_engine pass 13, a clean ``make signoff`` at commit ``6e1b469`` that gave
+SIGNOFF PASS at both levels, and the hand-off was collected from that build.
+The register file's handling of a core reset and the shift-mode constraints
+have changed since, and the top has not yet been signed off with them.
 
 Clocks
 ------
@@ -243,8 +244,10 @@ Figures
 -------
 
 Every figure below comes from run fri_engine pass 13 (commit ``6e1b469``),
-whose sign-off runs ended in SIGNOFF PASS on both levels. Figures through
-the macros are estimates, since the macro has only a typical view.
+whose sign-off runs ended in SIGNOFF PASS on both levels, before the register
+file's core-reset change and with shift mode timed with ``scan_en`` held at 1.
+Figures through the macros are estimates, since the macro has only a typical
+view.
 
 =========================  ==============================================  ============
 Figure                     Signed off                                      Run

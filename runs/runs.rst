@@ -29,7 +29,10 @@ release row is ``signoff run --release`` on the same lane layout. Pass
 the next session with an output folder of its own and without
 ``--record``, since the build's own sign-off was stopped with the session
 that ran it; its DRC count is the router's 63 markers and 72 of the deck's. Pass 13's ECO row is the post-route swap stage's view on the ECO's exit
-extraction, after a route with no marker. Pass 8 is the clean build, ``make signoff``
+extraction, after a route with no marker. Pass 14's lane row is its
+sign-off with shift mode timed with ``scan_en`` free (hold +6.75 ps in shift
+at FF, the row's +6.8); its top row gives the global route's repair exit,
+whose hold was not reported there. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -93,6 +96,8 @@ fri_engine pass-12 (clean)     sign-off        -1.9            -1.9          +3.
 fri_lane pass-13 (clean)       sign-off        +9.3            0             +6.8           0         0          3,904
 fri_engine pass-13 (ECO)       ECO swaps       +11.5           --            +1.6           --        0 rtr      --
 fri_engine pass-13 (clean)     sign-off        +11.5           0             +3.3           0         0          6,263
+fri_lane pass-14               sign-off        +9.3            0             +6.8           0         0          3,904
+fri_engine pass-14             global route    -43.2 *est.*    -5,552.5      --             0         --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -107,5 +112,7 @@ and the lanes' clock*, *fri_engine pass 8: the clean build*, *fri_engine pass 9:
 *fri_engine pass 10: the clean build* (not ended at landing),
 *fri_engine pass 11: the clean build, ECO routed from the guides*,
 *fri_engine pass 12: the clean build, ECO rules of spacing alone*,
-*fri_engine pass 13: the clean build with the post-route swaps*, and the cell counts in *First synthesis and the
+*fri_engine pass 13: the clean build with the post-route swaps*,
+*fri_engine pass 14: the register file's core reset and shift with scan_en
+free*, and the cell counts in *First synthesis and the
 lane count*.

@@ -13,52 +13,53 @@ sequencer, a four-entry challenge buffer, an AXI4-Lite register file and a
 macros in the north row, buffer B in the south row facing the spine, the
 multiplier in the band between them.*
 
-**Status.** Both levels are signed off: `make signoff` on a clean checkout
-with an empty build folder (run *fri_engine pass 13*, every stage at commit
-`6e1b469`, started at 04:13 UTC on 2026-12-29, ended at 09:02, exit 0) gave
-SIGNOFF PASS for fri_lane (27 checks passed) and for fri_engine (29 checks
-passed), and the project's own checks on the final layouts passed with
-them. signoff/pending is empty. Every figure below marked pass 13 comes
-from that run; runs/signoff.csv holds its sign-off figures, written by its
-`--record`. The commits after `6e1b469` change records, documents and
-runs/signoff.csv only, which no stage reads.
+**Status.** The current design is not signed off at the top. fri_lane is
+signed off; fri_engine's layout of the current RTL has not yet passed
+sign-off. Two changes came after the last signed-off run, pass 13 (commit
+`6e1b469`):
 
-- fri_lane: SIGNOFF PASS, run fri_lane pass-5's figures to the digit.
-- fri_engine: SIGNOFF PASS. Setup +11.5 ps at SS (outputs +38.8 ps), +136.6
-  ps at TT, +183.6 ps at FF; hold +6.2 / +6.9 / +3.3 ps at SS / TT / FF;
-  no pin over a slew or capacitance limit at any corner (worst slew 308.3
-  ps at SS, limit 320); clock slew 39.2 ps at TT; port skew on clk_core
-  44.9 ps at SS (limit 45.45); IR drop VDD 1.822%, VSS 1.854% (limit 2.0);
-  routing, drc and lvs with no marker; power 459.9 mW on the workload.
-- Own checks on the pass-13 layouts: scan shift through all 43 chains and
-  the chain trace, four-state netlist simulation of both levels, the
-  workload on the final netlists (268 cycles a round, fold latency 9),
-  scan-input proof, mutant equivalence, flat timing across the hierarchy
-  (setup +11.51 ps at SS, hold +2.70 ps at FF, core skew 86.77 ps at SS and
-  72.67 ps at FF), the figures check (IR sum VDD 2.185%, VSS 2.252%) and
-  the checks' own tests.
+- The register file now clears ERROR when it first sees the core domain in
+  reset, and a START or BASIS_CMD that the core's reset answers with SLVERR
+  records nothing (commit `4c72eef`, *Umangite-FRI interface*, *Resets*).
+  The testbench's `core_reset_error` and `start_held_reset` failed on the
+  old register file and pass on the new one.
+- Shift mode is timed with `scan_en` free at both levels, and the top's
+  shift clocks are one scan clock in phase on every clock port (commit
+  `d1a175d`). Pass 13 held `scan_en` at 1, which left every register behind
+  a clock gate untimed in shift mode.
 
-`make handoff` on that build, in the same checkout, collected the hand-off
-views of both levels (34 files, both marked SIGNOFF PASS in its manifest,
-runs/handoff_manifest.txt) and its withdrawn-shape check read 349 files and
-found no reference to the 256x128 shape.
+Run *pass 14* rebuilds both levels from an empty build folder with these
+changes:
 
-The way there is in runs/runs.rst and the run records. Pass 12 (commit
-`a764c6d`) had failed sign-off on setup by 1.93 ps and slew on two pins
-behind a hold cell that the ECO's hold repair had put on a long wire;
-pass 13 adds a post-route stage that swaps three cells from L to SL on the
-ECO's own extraction (`flow/fri_engine/eco_post_swaps.tcl`), and sign-off
-then read exactly the slack that the stage had predicted.
+- fri_lane: SIGNOFF PASS (27 checks passed) at commit `63c3627`'s lane
+  inputs; its area, wire length, slack and power equal pass 13's, and shift
+  mode now times 22,116 endpoints (18,718 before). Shift hold +6.75 ps at
+  FF, +19.4 ps at SS.
+- fri_engine: the flow was at detailed routing when this README was
+  written. Its global route ended with no overflow but with an estimated
+  setup slack of -43.2 ps (469 endpoints) on the path from `out_ready` to
+  the egress output registers (see the open items). Its sign-off is open.
 
-RTL was frozen at commit `2241bee`. Since then the pass-through alone has
-changed (commit `8b845bd`, review item R18). The die outline is 726.84 x
-363.42 um, with lanes of 170.1 x 119.61 um and 9.996 um channels.
+Until the top passes again, the figures below are those of pass 13, which
+signed off both levels (SIGNOFF PASS, 27 and 29 checks) for the design as it
+was at `6e1b469`. They do not include the register file's change and time
+shift mode with `scan_en` held at 1. The last hand-off
+(runs/handoff_manifest.txt, `make handoff`) was collected from pass 13's
+build.
+
+The way there is in runs/runs.rst and the run records. RTL was frozen at
+commit `2241bee`. Since then the pass-through (commit `8b845bd`, review item
+R18) and the register file's core-reset handling (commit `4c72eef`) have
+changed. The die outline is 726.84 x 363.42 um, with lanes of 170.1 x 119.61
+um and 9.996 um channels.
 
 ## Targets and results
 
-Figures come from run fri_engine pass 13 (both levels' sign-off runs and
-the own checks of the same `make signoff`); the lane's are those of run
-fri_lane pass-5 again to the digit. Figures through the macros rest on their
+Figures come from run fri_engine pass 13 at commit `6e1b469` (both levels'
+sign-off runs and the own checks of the same `make signoff`), of the design
+before the register file's core-reset change and with shift mode timed with
+`scan_en` held at 1; the lane's are those of run fri_lane pass-5 again to the
+digit, and pass 14's lane sign-off gave the same. Figures through the macros rest on their
 typical-only view and are estimates. The earlier passes' figures are in
 runs/runs.rst and the run records.
 
@@ -86,14 +87,14 @@ runs/runs.rst and the run records.
 | IR drop, lane's share | 0.5% a rail | VDD 0.363%, VSS 0.397% | fri_lane, pass 13 |
 | IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.252% | `make check-figures`, pass 13 |
 | Routing layers | lanes M1 to M6, top to M7, M8 and M9 power | as set; no signal net above M7 | fri_engine pass 13 |
-| Modes | functional and scan shift | both signed off; 43 chains flush on the final netlists | fri_engine pass 13, `make engine-scan` |
+| Modes | functional and scan shift | lane: both signed off with `scan_en` free in shift (pass 14); top: pass 13 signed off shift with `scan_en` held at 1, which left the gated registers untimed, so shift at the top is open; 43 chains flush on pass 13's netlists | fri_lane pass 14; fri_engine pass 13, `make engine-scan` |
 | Die outline | fixed at RTL freeze, 2:1 | 726.84 x 363.42 um, 264,148 um2, within its goal | fri_engine pass 13 |
 | Withdrawn 256x128 shape | absent, fails at link | a reference fails at link (`make test-kit`); none in what CI builds (`make ci-withdrawn`) | CI |
 | Lane setup / hold | slack at least 0 | +9.3 / +6.8 ps | fri_lane, pass 13 |
 | Lane clock skew / port skew | 100 ps / 45.45 ps | 45.5 ps / 25.0 ps at SS | fri_lane, pass 13 |
 | DRC, LVS, routing | no marker | 0 on both levels, LVS pass | pass 13 |
 | Power on the workload | | lane 54.7 mW; top 459.9 mW, 437.2 mW of it in the 80 macros | pass 13 |
-| Bench, coverage, mutants | all pass; 90%; 85%, 70% control | 15 of 15; 100% lines, 99.3% branches; 30 of 30, 18 of 20 control | fri_engine pass 13 |
+| Bench, coverage, mutants | all pass; 90%; 85%, 70% control | 17 of 17 (12 tests); 100% lines, 99.3% branches; 30 of 30, 19 of 20 control | CI at `63c3627` |
 
 ![fri_engine final layout, pass 13](runs/img/fri_engine_pass13_layout.png)
 
@@ -112,8 +113,24 @@ columns.*
 
 ## Open items and known weaknesses
 
-Nothing is open against sign-off. These are weaknesses that the signed-off
-run still has, or questions that were not traced:
+Open against sign-off:
+
+- fri_engine with the current RTL and constraints: pass 14's layout has not
+  been through sign-off. Shift mode at the top with `scan_en` free has been
+  checked only by the early sign-off run on the synthesized netlist
+  (constraints, exceptions, SDC); its timing and crossings wait for a
+  routed layout.
+- The out_ready tree (`flow/fri_engine/ready_tree.tcl`) expects one pop gate
+  that feeds every output register's load select. Synthesis of the new
+  register file's netlist merged pop with another term into an AND2 that
+  feeds 406 of the 512 load selects, so the tree now clones that gate at
+  each leaf (31 clones). The clone adds a stage of about 40 ps after the
+  leaf buffer (placement estimate), and pass 14's global route read -43.2
+  ps there, against -26.5 ps for pass 9's, the last such figure recorded.
+  A leaf that drives only a clone could be left out; that was not tried.
+
+Weaknesses of the last signed-off run (pass 13), or questions that were not
+traced:
 
 - The margins are thin: hold +3.3 ps at FF, flat hold +2.70 ps at FF, port
   skew on clk_core 0.55 ps under its limit at SS.
@@ -134,10 +151,10 @@ run still has, or questions that were not traced:
 - The ECO's lane-feed delay and lane-fed hold margin, and its hold and
   setup uncertainties per clock, use func.sdc's numbers written into the
   scripts; they must follow the SDC if it changes.
-- Two control mutants survive the bench in every mutants run (18 of 20,
-  above the 14 required): crossbar lane 0's `partner_valid` stuck at 0, and
-  lane 2's `tx_valid` stuck at 0, whose only reader is that same
-  `partner_valid`. They change lane 0's `rx_valid` only in cycles that carry
+- Control mutants that survive the bench: in CI at `63c3627` one (19 of 20,
+  above the 14 required), crossbar lane 0's `partner_valid` stuck at 0; in
+  earlier runs also lane 2's `tx_valid` stuck at 0, whose only reader is
+  that same `partner_valid`. They change lane 0's `rx_valid` only in cycles that carry
   a partner element, and the lane reads `rx_valid` only for the other kinds,
   so no port can show them and no test can catch them. `make
   check-mutant-equivalence` proves this with SymbiYosys (abc pdr, about ten
@@ -157,6 +174,13 @@ run still has, or questions that were not traced:
   ECO's route ends with none.
 - Setup through the macros rests on their typical-only view with a 10%
   derate; those figures are estimates.
+- `start_held_reset` checks that the core reset's SLVERR answer leaves ERROR
+  at 0, but its IRQ_STATUS check cannot tell a bit set by that answer from
+  the aborted job's own error bit, which is set two cycles earlier while no
+  write can be taken; `core_reset_error` covers the interrupt bits of a
+  core reset alone.
+- Branch coverage leaves the BASIS_CMD write with the word's or the lane's
+  strobe bit clear unexercised in the register file.
 
 ## Building and testing
 
