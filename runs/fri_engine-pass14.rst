@@ -39,6 +39,12 @@ fri_engine placement                   01:02
 fri_engine clock tree                  01:07      setup +4.30, hold +10.02 *est.*
 fri_engine global route                01:22      no overflow; setup -118.5 at entry, -43.2
                                                   *est.* at exit (TNS -5,552.5, 469 endpoints)
+fri_engine detailed route and fill     02:45      0 markers after 7 passes (15,960, 2,595,
+                                                  2,141, 79, 2, 2, 0)
+fri_engine ECO stage, repairs          02:52      entry -60.6 setup, -84.4 hold; after its
+                                                  setup and hold repair +13.7 and +5.0
+fri_engine ECO stage, route            --         first pass at 70% at 03:14 (12,315
+                                                  markers); not ended at landing
 =====================================  =========  ============================================
 
 The out_ready tree
@@ -88,12 +94,25 @@ The leaf buffer that drives only a clone costs 28.7 ps there; leaving it
 out, so that the tap drives the clones, was not tried, since the tap nets
 are dont_touch and a free cell on them stopped earlier repairs (ODB-0372).
 
-Not done or not known at the time of writing
---------------------------------------------
+The ECO stage
+-------------
 
-Detailed routing, the ECO stage, the final stage, the top's sign-off and the
-project's own checks on the final layouts had not ended when this record
-was written, so pass 14 has no sign-off verdict for fri_engine here. The
+The ECO read the routed extraction at setup -60.6 ps and hold -84.4 ps
+(``5_4_eco.log``), against +6.4 and -79.5 ps in pass 13. The worst setup
+endpoints were in the crossbar's lane 0 and ``scan_out[40]``, not the egress
+outputs, and its setup repair (sizing and swaps, 14 cells resized, 1 cloned,
+4 pin swaps) took them to +13.7 ps::
+
+    [INFO FLW-0930] ECO entry: setup -60.6 ps, hold -84.4 ps, targets 20 and 5 ps
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -60.633 |    -5506.6 |     -284.5 |    197 | u_xbar.g_lane\[0\].data\[115\]$_DFF_P_/D
+        final |       0 |      14 |        0 |      1 |     4 |    +0.0% |   13.662 |    -5380.9 |        0.0 |     12 | u_egress.g_out\[0\].stored\[92\]$_DFFE_PP_/D
+    [INFO FLW-1042] the SDC's hold uncertainty again, worst hold 5.0 ps
+
+Its route from the guides, the exit extraction, the post-route swaps, the
+final stage, the top's sign-off and the project's own checks on the final
+layouts had not ended when this record was written, so pass 14 has no
+sign-off verdict for fri_engine here. Its build folder holds every stage up
+to the ECO's route. The
 early sign-off run on the synthesized top (``make ci-early-engine``) passed
 its constraint checks with the new shift SDC; the crossings and timing of
 shift mode at the top need the routed layout.

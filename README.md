@@ -35,10 +35,14 @@ changes:
   inputs; its area, wire length, slack and power equal pass 13's, and shift
   mode now times 22,116 endpoints (18,718 before). Shift hold +6.75 ps at
   FF, +19.4 ps at SS.
-- fri_engine: the flow was at detailed routing when this README was
-  written. Its global route ended with no overflow but with an estimated
-  setup slack of -43.2 ps (469 endpoints) on the path from `out_ready` to
-  the egress output registers (see the open items). Its sign-off is open.
+- fri_engine: not signed off. Its global route ended with no overflow
+  and an estimated setup slack of -43.2 ps (469 endpoints), worst on the
+  path from `out_ready` to the egress output registers (see the open
+  items); detailed routing ended with no marker. The ECO read -60.6 ps
+  setup and -84.4 ps hold on the routed extraction and repaired them to
+  +13.7 and +5.0 ps in its own view; its route, the final stage, the
+  top's sign-off and the own checks had not run when this README was
+  written.
 
 Until the top passes again, the figures below are those of pass 13, which
 signed off both levels (SIGNOFF PASS, 27 and 29 checks) for the design as it
