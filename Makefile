@@ -257,19 +257,21 @@ CHECKS := build/checks
 # The lane's sign-off run goes beside the top's flow, which needs only the
 # lane's views; its output follows once the top's final stage has ended. A
 # failed lane run lets the top's run go on and fails the target at the end; a
-# failed top flow stops it.
+# failed top flow stops it. Each background make writes its own exit code,
+# since the recipe's shell stops at the first failed command.
 signoff:
 	$(MAKE) lane-final lane-views
 	status=0; \
-	( $(MAKE) --no-print-directory lane-signoff > $(LANE)/signoff_make.log 2>&1; echo $$? > $(LANE)/signoff_make.rc ) & \
+	rm -f $(LANE)/signoff_make.rc $(ENGINE)/signoff_make.rc; \
+	( rc=0; $(MAKE) --no-print-directory lane-signoff > $(LANE)/signoff_make.log 2>&1 || rc=$$?; echo $$rc > $(LANE)/signoff_make.rc ) & \
 	lane=$$!; \
 	final=0; $(MAKE) engine-final || final=1; \
-	wait $$lane; cat $(LANE)/signoff_make.log; test "$$(cat $(LANE)/signoff_make.rc)" = 0 || status=1; \
+	wait $$lane || true; cat $(LANE)/signoff_make.log; test "$$(cat $(LANE)/signoff_make.rc)" = 0 || status=1; \
 	test $$final = 0 || exit 1; \
-	( $(MAKE) --no-print-directory engine-signoff > $(ENGINE)/signoff_make.log 2>&1; echo $$? > $(ENGINE)/signoff_make.rc ) & \
+	( rc=0; $(MAKE) --no-print-directory engine-signoff > $(ENGINE)/signoff_make.log 2>&1 || rc=$$?; echo $$rc > $(ENGINE)/signoff_make.rc ) & \
 	top=$$!; \
 	$(MAKE) -k own-checks-layout || status=1; \
-	wait $$top; cat $(ENGINE)/signoff_make.log; test "$$(cat $(ENGINE)/signoff_make.rc)" = 0 || status=1; \
+	wait $$top || true; cat $(ENGINE)/signoff_make.log; test "$$(cat $(ENGINE)/signoff_make.rc)" = 0 || status=1; \
 	$(MAKE) check-figures || status=1; exit $$status
 
 signoff-runs:

@@ -5,7 +5,8 @@ set -euo pipefail
 stamp=${1:?usage: content_hash.sh STAMP [--text STRING | FILE | DIRECTORY]...}
 shift
 mkdir -p "$(dirname "$stamp")"
-fresh=$stamp.new
+# a file of its own, since two makes side by side may hash one stamp
+fresh=$(mktemp "$stamp.new.XXXXXX")
 
 {
     while [ $# -gt 0 ]; do
@@ -29,5 +30,6 @@ fresh=$stamp.new
 if cmp -s "$fresh" "$stamp"; then
     rm -f "$fresh"
 else
-    mv "$fresh" "$stamp"
+    chmod 644 "$fresh"
+    mv -f "$fresh" "$stamp"
 fi
