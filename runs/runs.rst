@@ -33,8 +33,11 @@ extraction, after a route with no marker. Pass 14's lane row is its
 sign-off with shift mode timed with ``scan_en`` free (hold +6.75 ps in shift
 at FF, the row's +6.8); its top row gives the global route's repair exit,
 whose hold was not reported there, and its ECO row the ECO's own view after
-its repairs on the routed extraction, before its route, which had not ended
-at landing. Pass 8 is the clean build, ``make signoff``
+its repairs on the routed extraction, before its route; its ECO exit row is
+the post-route swap stage's view on the exit extraction of the ECO stage's
+second run, after a route with no marker; its sign-off row is ``make
+signoff`` at ``a727039``, SIGNOFF FAIL on hold (five input paths, worst at
+FF) and port skew, whose TNS counts setup only. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -101,6 +104,8 @@ fri_engine pass-13 (clean)     sign-off        +11.5           0             +3.
 fri_lane pass-14               sign-off        +9.3            0             +6.8           0         0          3,904
 fri_engine pass-14             global route    -43.2 *est.*    -5,552.5      --             0         --         --
 fri_engine pass-14 (ECO)       ECO repair      +13.7           --            +5.0           --        --         --
+fri_engine pass-14 (ECO exit)  ECO swaps       +12.4           --            -30.2          --        0 rtr      --
+fri_engine pass-14 (sign-off)  sign-off        +10.2           0             -30.7          0         0          6,251
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane

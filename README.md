@@ -35,14 +35,25 @@ changes:
   inputs; its area, wire length, slack and power equal pass 13's, and shift
   mode now times 22,116 endpoints (18,718 before). Shift hold +6.75 ps at
   FF, +19.4 ps at SS.
-- fri_engine: not signed off. Its global route ended with no overflow
-  and an estimated setup slack of -43.2 ps (469 endpoints), worst on the
-  path from `out_ready` to the egress output registers (see the open
-  items); detailed routing ended with no marker. The ECO read -60.6 ps
-  setup and -84.4 ps hold on the routed extraction and repaired them to
-  +13.7 and +5.0 ps in its own view; its route, the final stage, the
-  top's sign-off and the own checks had not run when this README was
-  written.
+- fri_engine: SIGNOFF FAIL at commit `a727039` (`make signoff`, 27 checks
+  passed; slack and clocks failed). Hold misses at five input paths from
+  `in_data` into the ingress slot registers, the same in both modes: -30.7
+  ps at FF, -25.9 ps at TT, -17.2 ps at SS (worst `in_data[393]` to
+  `u_ingress.g_slot[3].slot_data[9]`). Port skew on clk_core over its limit
+  of 45.45 ps at every corner: 52.5 ps at SS, 48.4 at TT, 47.6 at FF
+  (earliest `u_seq.sts_read[2]` and `u_seq.sts_write[1]`). Setup passes:
+  +10.2 ps at SS (output `sts_write[7]`), +13.8 ps inside. Shift mode,
+  timed with `scan_en` free, passes setup (+653.7 ps at SS) and misses
+  hold on the same five paths. Routing, DRC, LVS, IR, electrical, bench,
+  coverage and mutants pass.
+- The own checks of the same run: flat timing fails (core skew 106.30 ps
+  at SS against 100, the same hold misses, and -0.67 ps of hold at FF from
+  the crossbar into lane 2); scan shift, chain trace, four-state netlist
+  simulation, netlist rate, scan-input proof, mutant equivalence and the
+  figures check pass.
+
+The record is runs/fri_engine-pass14.rst, with its layout picture and the
+worst paths of its sign-off reports (runs/excerpts/fri_engine-pass14.txt).
 
 Until the top passes again, the figures below are those of pass 13, which
 signed off both levels (SIGNOFF PASS, 27 and 29 checks) for the design as it
@@ -91,7 +102,7 @@ runs/runs.rst and the run records.
 | IR drop, lane's share | 0.5% a rail | VDD 0.363%, VSS 0.397% | fri_lane, pass 13 |
 | IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.252% | `make check-figures`, pass 13 |
 | Routing layers | lanes M1 to M6, top to M7, M8 and M9 power | as set; no signal net above M7 | fri_engine pass 13 |
-| Modes | functional and scan shift | lane: both signed off with `scan_en` free in shift (pass 14); top: pass 13 signed off shift with `scan_en` held at 1, which left the gated registers untimed, so shift at the top is open; 43 chains flush on pass 13's netlists | fri_lane pass 14; fri_engine pass 13, `make engine-scan` |
+| Modes | functional and scan shift | lane: both signed off with `scan_en` free in shift (pass 14); top: pass 13 signed off shift with `scan_en` held at 1, which left the gated registers untimed; pass 14 times shift with `scan_en` free (24,903 endpoints) and misses hold there as in func, so shift at the top is open; 43 chains flush on pass 13's netlists | fri_lane pass 14; fri_engine pass 13, `make engine-scan` |
 | Die outline | fixed at RTL freeze, 2:1 | 726.84 x 363.42 um, 264,148 um2, within its goal | fri_engine pass 13 |
 | Withdrawn 256x128 shape | absent, fails at link | a reference fails at link (`make test-kit`); none in what CI builds (`make ci-withdrawn`) | CI |
 | Lane setup / hold | slack at least 0 | +9.3 / +6.8 ps | fri_lane, pass 13 |
@@ -119,18 +130,30 @@ columns.*
 
 Open against sign-off:
 
-- fri_engine with the current RTL and constraints: pass 14's layout has not
-  been through sign-off. Shift mode at the top with `scan_en` free has been
-  checked only by the early sign-off run on the synthesized netlist
-  (constraints, exceptions, SDC); its timing and crossings wait for a
-  routed layout.
+- fri_engine with the current RTL and constraints (pass 14): hold at FF,
+  TT and SS on five `in_data` paths into ingress slots 2 and 3 (the worst one's
+  capture clock arrives late through slot 3's tree, 401.5 ps at FF against
+  the input reference's 306.6 ps; setup on that path is +322.9 ps at
+  SS); port skew on clk_core (52.5 ps at SS, limit 45.45), earliest
+  `u_seq.sts_read[2]` behind `clkbuf_leaf_5_clk_core_regs` (18 sinks); flat core skew 106.30 ps at
+  SS (limit 100) and flat hold into lane 2 (-0.67 ps at FF). A probe put
+  the clocks of that register and of the two earliest port registers within
+  6 ps of where they were before the ECO, so those come from the clock tree
+  stage and the route; the ECO stage
+  repairs no port skew, and the hold that its own view read as +5.0 ps
+  before its route was -30.2 ps on its exit extraction, a difference not
+  traced. Fixes that would answer each (delay cells on the five paths, a
+  buffer ahead of that leaf, the late end at egress entry 6 slot 3) were
+  not tried: the top's incremental route stopped with DRT-1231 in passes 9
+  and 10, and the ECO's full route takes 1 h 47 min.
 - The out_ready tree (`flow/fri_engine/ready_tree.tcl`) expects one pop gate
   that feeds every output register's load select. Synthesis of the new
   register file's netlist merged pop with another term into an AND2 that
   feeds 406 of the 512 load selects, so the tree now clones that gate at
   each leaf (31 clones). The clone adds a stage of about 40 ps after the
   leaf buffer (placement estimate), and pass 14's global route read -43.2
-  ps there, against -26.5 ps for pass 9's, the last such figure recorded.
+  ps there, against -26.5 ps for pass 9's, the last such figure recorded;
+  the routed layout meets setup in sign-off (+13.8 ps inside at SS).
   A leaf that drives only a clone could be left out; that was not tried.
 
 Weaknesses of the last signed-off run (pass 13), or questions that were not
