@@ -28,7 +28,7 @@ ENGINE_INPUTS := flow/fri_engine/config.mk constraints/fri_engine/func.sdc const
 ENGINE_RTL = $(addprefix rtl/,reset_pipe.sv sync_2ff.sv clk_gate.sv exchange_xbar.sv ingress.sv egress.sv \
 	round_seq.sv chal_fifo.sv axil_regs.sv hash_pipe.sv fri_engine.sv)
 
-.PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-grt engine-route engine-eco \
+.PHONY: engine-outline engine-synth engine-floorplan engine-gplace engine-place engine-cts engine-grt engine-route engine-eco engine-fix \
 	engine-final engine-route-image engine-signoff engine-netsim engine-netsim-broken engine-scan engine-scan-broken \
 	engine-scan-trace engine-scan-trace-broken engine-images engine-excerpts \
 	check-floorplan-lane check-floorplan-engine check-floorplan-doctored
@@ -127,11 +127,27 @@ $(ENGINE)/eco.odb: $(ENGINE)/eco.hash
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
-# GDS with the lanes' GDS merged in
-$(ENGINE)/final.hash: FORCE $(ENGINE)/eco.odb
-	@$(HASH) $@ $(ENGINE)/eco.odb flow/fri_engine/pre_final_report.tcl build/fri_lane/final.gds $(ENGINE_INPUTS)
+# The closing ECO on the ECO stage's routed database, which it writes as
+# 5_route.odb again: the database extracted in a session of its own
+# (eco_fix_spef.tcl), then a buffer ahead of each group of early clk_core
+# registers, hold repair, and a route from the guides (eco_fix.tcl).
+ENGINE_FIX_SCRIPTS := $(addprefix flow/fri_engine/,eco_fix_spef.tcl eco_fix.tcl routing_layers.tcl)
+
+$(ENGINE)/fix.hash: FORCE $(ENGINE)/eco.odb
+	@$(HASH) $@ $(ENGINE)/eco.odb $(ENGINE_FIX_SCRIPTS) $(ENGINE_INPUTS)
+
+$(ENGINE)/fix.odb: $(ENGINE)/fix.hash
+	cp $(ENGINE)/eco.odb $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fri_engine/eco_fix_spef.tcl RUN_LOG_NAME_STEM=5_6_fix_spef
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fri_engine/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
+	cp $(ENGINE_RESULTS)/5_route.odb $@
+
+# GDS with the lanes' GDS merged in, from the closing ECO's database
+$(ENGINE)/final.hash: FORCE $(ENGINE)/fix.odb
+	@$(HASH) $@ $(ENGINE)/fix.odb flow/fri_engine/pre_final_report.tcl build/fri_lane/final.gds $(ENGINE_INPUTS)
 
 $(ENGINE)/final.odb: $(ENGINE)/final.hash
+	cp $(ENGINE)/fix.odb $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) do-finish do-gds
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE)/final.gds
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE)/final.v
@@ -150,6 +166,7 @@ engine-cts: $(ENGINE)/cts.odb
 engine-grt: $(ENGINE)/grt.odb
 engine-route: $(ENGINE)/route.odb
 engine-eco: $(ENGINE)/eco.odb
+engine-fix: $(ENGINE)/fix.odb
 engine-final: $(ENGINE)/final.odb
 engine-route-image: $(ENGINE)/route.png $(ENGINE)/congestion.png
 
