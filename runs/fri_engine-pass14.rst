@@ -210,10 +210,10 @@ registers (``u_seq.sts_read[2]``, ``u_seq.sts_write[1]``, on
 ``clkbuf_leaf_5_clk_core_regs``) within 1 ps, so the late and early clocks
 that these misses rest on were there before the ECO. Of the seven registers
 probed only ``u_ingress.g_slot[2].slot_data[111]``'s clock moved much, 64 ps
-earlier (611.5 to 547.3 ps at SS), which helps its hold. The ECO stage repairs hold in its own view with the extra
-uncertainties of its scripts and reported +5.0 ps before its route; why
-its view and the exit extraction differ by 35 ps on these five paths was
-not traced. The ECO stage does not repair port skew.
+earlier (611.5 to 547.3 ps at SS), which helps its hold. The ECO stage repaired hold in its own view, with its scripts' extra
+uncertainties where the lanes' outputs and the spaced wires reach, and read
++5.0 ps with the SDC's uncertainty before its route; why its view and the
+exit extraction differ by 35 ps on these five paths was not traced. The ECO stage does not repair port skew.
 
 What would close them, not tried for want of time in the session: delay
 cells on the five ingress paths (setup margin above 300 ps), a buffer ahead

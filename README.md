@@ -28,32 +28,34 @@ sign-off. Two changes came after the last signed-off run, pass 13 (commit
   `d1a175d`). Pass 13 held `scan_en` at 1, which left every register behind
   a clock gate untimed in shift mode.
 
-Run *pass 14* rebuilds both levels from an empty build folder with these
-changes:
+Run *pass 14* rebuilt both levels from an empty build folder with these
+changes: fri_lane passes sign-off (SIGNOFF PASS, 27 checks; shift hold
++6.75 ps at FF, 22,116 endpoints timed), and fri_engine failed on hold at
+FF (-30.7 ps, five `in_data` paths into the ingress slots) and clk_core's
+port skew (52.5 ps at SS). Run *pass 15* adds a closing ECO stage to the
+top (`make engine-fix`, flow/fri_engine/eco_fix.tcl): a BUFx2 ahead of each
+group of early clk_core registers, hold repair, and a route from the
+guides with no marker. Its `make signoff` at commit `42d4d01`:
 
-- fri_lane: SIGNOFF PASS (27 checks passed) at commit `63c3627`'s lane
-  inputs; its area, wire length, slack and power equal pass 13's, and shift
-  mode now times 22,116 endpoints (18,718 before). Shift hold +6.75 ps at
-  FF, +19.4 ps at SS.
-- fri_engine: SIGNOFF FAIL at commit `a727039` (`make signoff`, 27 checks
-  passed; slack and clocks failed). Hold misses at five input paths from
-  `in_data` into the ingress slot registers, the same in both modes: -30.7
-  ps at FF, -25.9 ps at TT, -17.2 ps at SS (worst `in_data[393]` to
-  `u_ingress.g_slot[3].slot_data[9]`). Port skew on clk_core over its limit
-  of 45.45 ps at every corner: 52.5 ps at SS, 48.4 at TT, 47.6 at FF
-  (earliest `u_seq.sts_read[2]` and `u_seq.sts_write[1]`). Setup passes:
-  +10.2 ps at SS (output `sts_write[7]`), +13.8 ps inside. Shift mode,
-  timed with `scan_en` free, passes setup (+653.7 ps at SS) and misses
-  hold on the same five paths. Routing, DRC, LVS, IR, electrical, bench,
-  coverage and mutants pass.
-- The own checks of the same run: flat timing fails (core skew 106.30 ps
-  at SS against 100, the same hold misses, and -0.67 ps of hold at FF from
-  the crossbar into lane 2); scan shift, chain trace, four-state netlist
-  simulation, netlist rate, scan-input proof, mutant equivalence and the
-  figures check pass.
+- fri_engine: SIGNOFF FAIL (27 checks passed; slack and clocks failed).
+  One hold miss, -6.2 ps at FF in both modes, `in_data[511]` to
+  `u_ingress.g_slot[3].slot_data[127]` (TT +1.0 ps, SS +10.1 ps). Clock
+  slew 64.9 ps at TT (limit 60) on 17 clock pins behind the closing ECO's
+  BUFx2 on `clknet_leaf_17_clk_core_regs`. clk_core's port skew now passes:
+  41.0 / 42.9 / 44.6 ps at SS / TT / FF (limit 45.45). Setup passes: +9.2
+  ps at SS, +82.4 at TT, +126.5 at FF. Shift mode, timed with `scan_en`
+  free (24,903 endpoints), passes setup (+653.4 ps at SS) and has the same
+  hold miss. Routing, DRC, LVS, IR, electrical, bench, coverage and mutants
+  pass.
+- The own checks of the same run: flat timing fails on the same hold path
+  (-6.22 ps at FF); flat core skew passes (98.12 ps at SS, limit 100), and
+  so does flat hold into the lanes (+11.89 ps at FF). Scan shift, chain
+  trace, four-state netlist simulation, netlist rate, scan-input proof,
+  mutant equivalence and the figures check pass.
 
-The record is runs/fri_engine-pass14.rst, with its layout picture and the
-worst paths of its sign-off reports (runs/excerpts/fri_engine-pass14.txt).
+The records are runs/fri_engine-pass14.rst and runs/fri_engine-pass15.rst,
+with their layout pictures and the worst paths of their sign-off reports
+(runs/excerpts/).
 
 Until the top passes again, the figures below are those of pass 13, which
 signed off both levels (SIGNOFF PASS, 27 and 29 checks) for the design as it
@@ -102,7 +104,7 @@ runs/runs.rst and the run records.
 | IR drop, lane's share | 0.5% a rail | VDD 0.363%, VSS 0.397% | fri_lane, pass 13 |
 | IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.252% | `make check-figures`, pass 13 |
 | Routing layers | lanes M1 to M6, top to M7, M8 and M9 power | as set; no signal net above M7 | fri_engine pass 13 |
-| Modes | functional and scan shift | lane: both signed off with `scan_en` free in shift (pass 14); top: pass 13 signed off shift with `scan_en` held at 1, which left the gated registers untimed; pass 14 times shift with `scan_en` free (24,903 endpoints) and misses hold there as in func, so shift at the top is open; 43 chains flush on pass 13's netlists | fri_lane pass 14; fri_engine pass 13, `make engine-scan` |
+| Modes | functional and scan shift | lane: both signed off with `scan_en` free in shift (pass 14); top: pass 13 signed off shift with `scan_en` held at 1, which left the gated registers untimed; passes 14 and 15 time shift with `scan_en` free (24,903 endpoints) and miss hold there as in func, so shift at the top is open; 43 chains flush on pass 13's netlists | fri_lane pass 14; fri_engine pass 13, `make engine-scan` |
 | Die outline | fixed at RTL freeze, 2:1 | 726.84 x 363.42 um, 264,148 um2, within its goal | fri_engine pass 13 |
 | Withdrawn 256x128 shape | absent, fails at link | a reference fails at link (`make test-kit`); none in what CI builds (`make ci-withdrawn`) | CI |
 | Lane setup / hold | slack at least 0 | +9.3 / +6.8 ps | fri_lane, pass 13 |
@@ -130,22 +132,24 @@ columns.*
 
 Open against sign-off:
 
-- fri_engine with the current RTL and constraints (pass 14): hold at FF,
-  TT and SS on five `in_data` paths into ingress slots 2 and 3 (the worst one's
-  capture clock arrives late through slot 3's tree, 401.5 ps at FF against
-  the input reference's 306.6 ps; setup on that path is +322.9 ps at
-  SS); port skew on clk_core (52.5 ps at SS, limit 45.45), earliest
-  `u_seq.sts_read[2]` behind `clkbuf_leaf_5_clk_core_regs` (18 sinks); flat core skew 106.30 ps at
-  SS (limit 100) and flat hold into lane 2 (-0.67 ps at FF). A probe put
-  the clocks of that register and of the two earliest port registers within
-  6 ps of where they were before the ECO, so those come from the clock tree
-  stage and the route; the ECO stage
-  repairs no port skew, and the hold that its own view read as +5.0 ps
-  before its route was -30.2 ps on its exit extraction, a difference not
-  traced. Fixes that would answer each (delay cells on the five paths, a
-  buffer ahead of that leaf, the late end at egress entry 6 slot 3) were
-  not tried: the top's incremental route stopped with DRT-1231 in passes 9
-  and 10, and the ECO's full route takes 1 h 47 min.
+- fri_engine with the current RTL and constraints (pass 15, commit
+  `42d4d01`): hold at FF on one path, `in_data[511]` into
+  `u_ingress.g_slot[3].slot_data[127]` (-6.2 ps; TT +1.0 ps), which the
+  closing ECO's repair view read at +10 ps before its route from the
+  guides, and the capture clock through `clkbuf_leaf_3_clk_core` came out
+  later; and clock slew at TT (64.9 ps, limit 60) on the 17 registers
+  behind the closing ECO's BUFx2 on `clknet_leaf_17_clk_core_regs`, a cell
+  chosen for its delay whose slew was not checked. A stronger buffer for
+  the larger groups and more hold margin on the ingress input paths, in a
+  new run of the closing ECO (about two hours), were not tried for want of
+  time. clk_core's port skew passes with 0.9 ps to spare at FF.
+- The top's incremental detailed route does not work: in passes 9 and 10,
+  in the closing ECO's first run and in a hold touch-up on its database
+  (flow/fri_engine/eco_hold.tcl, outside the build; it ran at commit
+  `42d4d01` from the rule in its header) it stopped with DRT-1231 on a cell
+  that the ECO had not touched and then kept hundreds of markers (424,
+  872), so every change to the routed top costs a route from the guides
+  (1 h 46 min on 12 threads). The cause is not traced.
 - The out_ready tree (`flow/fri_engine/ready_tree.tcl`) expects one pop gate
   that feeds every output register's load select. Synthesis of the new
   register file's netlist merged pop with another term into an AND2 that
@@ -233,7 +237,8 @@ targets:
 | `make lane-final` | fri_lane through clock tree, routing, ECO stage and GDS |
 | `make lane-views` | the lane's abstract LEF and Liberty views, one corner a session |
 | `make lane-signoff` | `signoff run` on fri_lane |
-| `make engine-final` | fri_engine through clock tree, routing, ECO stage and GDS |
+| `make engine-fix` | fri_engine's closing ECO on the ECO stage's database |
+| `make engine-final` | fri_engine through clock tree, routing, ECO stage, closing ECO and GDS |
 | `make engine-signoff` | `signoff run` on fri_engine |
 | `make check-flat-timing` | flat timing of both netlists with every lane's parasitics |
 | `make check-figures` | utilization, channels, SLVT share and the IR sum |
