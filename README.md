@@ -205,6 +205,13 @@ traced:
   ECO's route ends with none.
 - Setup through the macros rests on their typical-only view with a 10%
   derate; those figures are estimates.
+- The closing ECO (flow/fri_engine/eco_fix.tcl) and the hold touch-up
+  (flow/fri_engine/eco_hold.tcl) repeat code of each other, of the common
+  ECO (flow/common/eco.tcl) and of flow/fri_engine/eco_top.tcl: the
+  locking around legalization, the nets of changed cells, the route's
+  DRT-1231 retry and the marker count. Shared procedures would change the
+  closing ECO's stage inputs and rerun it (about two hours); that was left
+  for the next run of the stage.
 - `start_held_reset` checks that the core reset's SLVERR answer leaves ERROR
   at 0, but its IRQ_STATUS check cannot tell a bit set by that answer from
   the aborted job's own error bit, which is set two cycles earlier while no
