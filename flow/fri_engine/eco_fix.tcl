@@ -6,14 +6,25 @@
 #    leaves of the register tree arrive 50 to 60 ps before the mean of the
 #    top's clk_core registers (SS, late), past the port budget's 45.45 ps,
 #    and they set the flat core skew's early end too. Each leaf net whose
-#    registers arrive more than fix_early_ps before that mean gets a BUFx2 of
+#    registers arrive more than fix_early_ps before that mean gets a buffer of
 #    its own in front of those registers, at their centre, for at most
-#    fix_clock_rounds rounds.
-#  - hold at FF into the ingress and hash slots, repaired to fix_hold_target
-#    ps with the HB delay cells free, and with fix_lane_input_hold_extra ps
-#    more hold uncertainty than the SDC's at the lanes' clock pins, whose
-#    views hold the checks of the lanes' inputs: flat timing reads hold into
-#    a lane's exchange inputs up to 13 ps worse than the lane's view does.
+#    fix_clock_rounds rounds. The buffer is the smallest of fix_clock_buffers
+#    whose slew at the clock pins that it drives, with a placement estimate
+#    of its net, is at most fix_clock_slew_limit ps at every loaded corner.
+#    Sign-off's clock slew limit is 60 ps at TT; in the kit's buffer tables
+#    the slew at SS is about 1.5 times that at TT, so 60 ps at SS leaves about
+#    20 ps at TT for the routed wire. A BUFx2 alone, on 17 registers, read
+#    64.9 ps at TT in sign-off.
+#  - hold at FF, repaired to fix_hold_target ps with the HB delay cells free,
+#    with fix_lane_input_hold_extra ps more hold uncertainty than the SDC's at
+#    the lanes' clock pins, whose views hold the checks of the lanes' inputs
+#    (flat timing reads hold into a lane's exchange inputs up to 13 ps worse
+#    than the lane's view does), and fix_port_input_hold_extra ps more at the
+#    clock pins of the top's clk_core registers that the data input ports
+#    reach through logic alone (scan_en left out, since it reaches every scan
+#    register). Those paths cross the die on long port wires, and the route
+#    from the guides moves their delay: a path into an ingress slot repaired
+#    to +10 ps read -5.6 ps after it.
 # The repair times the routed extraction of eco_fix_spef.tcl, with a
 # placement estimate for each net that it changes. Only new cells move in
 # legalization. The route then runs from the global route's guides with every
@@ -24,7 +35,9 @@
 # not changed).
 
 set ::fix_early_ps 42.0
-set ::fix_clock_buffer BUFx2_ASAP7_75t_L
+# in the order of their drive at the same load
+set ::fix_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set ::fix_clock_slew_limit 60.0
 set ::fix_clock_rounds 3
 set ::fix_hold_target 10.0
 # clk_core's uncertainties in func.sdc; a pin's uncertainty replaces its
@@ -32,6 +45,7 @@ set ::fix_hold_target 10.0
 set ::fix_clk_core_setup 27.3
 set ::fix_clk_core_hold 8.0
 set ::fix_lane_input_hold_extra 12.0
+set ::fix_port_input_hold_extra 20.0
 set ::fix_hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set ::fix_route_attempts 3
 
@@ -102,9 +116,50 @@ proc fix_report_clock {label} {
     return [list $sinks $late_mean $early_mean]
 }
 
+# the worst slew at some pins over the loaded corners, rise and fall, in ps
+proc fix_worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {![string is double -strict $slew]} {
+                utl::error FLW 1120 "eco_fix: no slew at [get_full_name $pin]"
+            }
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+# A new clock buffer sized for the clock pins that it drives: the smallest of
+# fix_clock_buffers whose slew there is within fix_clock_slew_limit. Returns
+# that slew.
+proc fix_size_clock_buffer {buffer pins} {
+    set name [$buffer getName]
+    set index [lsearch -exact $::fix_clock_buffers [[$buffer getMaster] getName]]
+    if {$index < 0} {
+        utl::error FLW 1121 "eco_fix: $name is a [[$buffer getMaster] getName], not one of $::fix_clock_buffers"
+    }
+    set slew [fix_worst_slew $pins]
+    while {$slew > $::fix_clock_slew_limit && $index < [llength $::fix_clock_buffers] - 1} {
+        incr index
+        set cell [lindex $::fix_clock_buffers $index]
+        replace_cell $name $cell
+        set next [fix_worst_slew $pins]
+        utl::info FLW 1122 [format "eco_fix: %s resized to %s, slew at its clock pins %.1f ps, was %.1f" $name $cell $next $slew]
+        set slew $next
+    }
+    if {$slew > $::fix_clock_slew_limit} {
+        utl::error FLW 1123 [format "eco_fix: %s, a %s, still gives %.1f ps of slew at its %d clock pins, over %.1f" \
+            $name [[$buffer getMaster] getName] $slew [llength $pins] $::fix_clock_slew_limit]
+    }
+    return $slew
+}
+
 # One round: the early registers, by leaf net, each group behind a new buffer.
 # Returns the number of buffers put in.
 set ::fix_clock_count 0
+set ::fix_clock_loads {}
 proc fix_clock_round {label} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -135,7 +190,7 @@ proc fix_clock_round {label} {
         set y [expr {$y / [llength $pins] / $dbu}]
         incr ::fix_clock_count
         set prefix fix_clock_${::fix_clock_count}_
-        insert_buffer -buffer_cell $::fix_clock_buffer -net [get_nets $net_name] -load_pins $pins \
+        insert_buffer -buffer_cell [lindex $::fix_clock_buffers 0] -net [get_nets $net_name] -load_pins $pins \
             -location [list $x $y] -buffer_name $prefix -net_name fix_clock_net_${::fix_clock_count}_
         set buffer NULL
         foreach inst [$block getInsts] {
@@ -151,11 +206,95 @@ proc fix_clock_round {label} {
             $buffer setPlacementStatus PLACED
         }
         [[$buffer findITerm Y] getNet] setSigType CLOCK
-        utl::info FLW 1105 [format "eco_fix: %s on %s at (%.2f, %.2f) um drives %d clock pins" \
-            [$buffer getName] $net_name $x $y [llength $pins]]
+        set slew [fix_size_clock_buffer $buffer $pins]
+        utl::info FLW 1105 [format "eco_fix: %s (%s) on %s at (%.2f, %.2f) um drives %d clock pins, slew %.1f ps" \
+            [$buffer getName] [[$buffer getMaster] getName] $net_name $x $y [llength $pins] $slew]
+        lappend ::fix_clock_loads $pins
         incr added
     }
     return $added
+}
+
+# The top's clk_core registers that the data input ports reach through logic
+# alone, scan_en left out, found in the database: {their data pins, their
+# clock pins}
+proc fix_port_fed {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || [string match clk_* $name] || [string match rst_* $name] || $name eq "scan_en"} {
+            continue
+        }
+        if {[$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    if {[llength $queue] < 1000} {
+        utl::error FLW 1125 "eco_fix: only [llength $queue] data input ports"
+    }
+    set seen [dict create]
+    set reached [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq "fri_lane"} {
+                continue
+            }
+            if {[$inst findITerm CLK] ne "NULL"} {
+                if {![string match ICG* $master]} {
+                    set name [$inst getName]
+                    regsub -all {\\} $name {} name
+                    dict set reached $name 1
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    set clocks {}
+    set names [dict create]
+    foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {[dict exists $reached $inst]} {
+            lappend clocks $pin
+            dict set names $inst 1
+        }
+    }
+    set ends {}
+    foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -data_pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $names [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+            lappend ends $pin
+        }
+    }
+    if {[llength $clocks] < 512 || ![llength $ends]} {
+        utl::error FLW 1126 "eco_fix: the data inputs reach only [llength $clocks] clk_core registers ([dict size $reached] registers in all)"
+    }
+    return [list $ends $clocks]
+}
+
+# the worst hold slack of the paths into some pins, in ps
+proc fix_worst_hold_to {pins} {
+    set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+    if {![llength $paths]} {
+        utl::error FLW 1127 "eco_fix: no hold path into the [llength $pins] pins"
+    }
+    return [get_property [lindex $paths 0] slack]
 }
 
 # the router's marker report, counted by type, into the log
@@ -227,11 +366,20 @@ set lane_hold [expr {$::fix_clk_core_hold + $::fix_lane_input_hold_extra}]
 set_clock_uncertainty -hold $lane_hold $lane_clocks
 set_clock_uncertainty -setup $::fix_clk_core_setup $lane_clocks
 utl::info FLW 1109 [format "eco_fix: hold uncertainty %.1f ps at the lanes' clock pins, worst hold %.1f ps" $lane_hold [fix_slack min]]
+lassign [fix_port_fed] port_ends port_clocks
+set port_hold [expr {$::fix_clk_core_hold + $::fix_port_input_hold_extra}]
+set port_entry [fix_worst_hold_to $port_ends]
+set_clock_uncertainty -hold $port_hold $port_clocks
+set_clock_uncertainty -setup $::fix_clk_core_setup $port_clocks
+utl::info FLW 1124 [format "eco_fix: hold uncertainty %.1f ps at the %d clk_core registers that the data inputs reach: worst hold into them %.1f ps, %.1f with the SDC's uncertainty; worst hold %.1f ps" \
+    $port_hold [llength $port_clocks] [fix_worst_hold_to $port_ends] $port_entry [fix_slack min]]
 unset_dont_use $::fix_hold_cells
 repair_timing -hold -hold_margin $::fix_hold_target -verbose
 set_dont_use $::fix_hold_cells
 unset_clock_uncertainty -setup -hold $lane_clocks
-utl::info FLW 1110 [format "eco_fix after the repair: setup %.1f ps, hold %.1f ps with the SDC's uncertainty" [fix_slack max] [fix_slack min]]
+unset_clock_uncertainty -setup -hold $port_clocks
+utl::info FLW 1110 [format "eco_fix after the repair: setup %.1f ps, hold %.1f ps with the SDC's uncertainty; hold into the registers that the data inputs reach %.1f ps" \
+    [fix_slack max] [fix_slack min] [fix_worst_hold_to $port_ends]]
 
 # legalization of the new cells alone
 set locked {}
@@ -346,5 +494,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_6_fix_exit.spef
 fix_read_spef $results/5_6_fix_exit.spef
-utl::info FLW 1118 [format "eco_fix exit: setup %.1f ps, hold %.1f ps" [fix_slack max] [fix_slack min]]
+utl::info FLW 1118 [format "eco_fix exit: setup %.1f ps, hold %.1f ps; hold into the registers that the data inputs reach %.1f ps" \
+    [fix_slack max] [fix_slack min] [fix_worst_hold_to $port_ends]]
 fix_report_clock exit
+set index 0
+foreach pins $::fix_clock_loads {
+    incr index
+    utl::info FLW 1128 [format "eco_fix exit: clock buffer group %d, %d clock pins, slew %.1f ps" $index [llength $pins] [fix_worst_slew $pins]]
+}
