@@ -12,8 +12,8 @@ fri_engine pass 13, a clean ``make signoff`` at commit ``6e1b469`` that gave
 SIGNOFF PASS at both levels, and the hand-off was collected from that build.
 The register file's handling of a core reset and the shift-mode constraints
 have changed since, and the top has not yet been signed off with them: its
-layout of run fri_engine pass 15 (commit ``42d4d01``), which adds a closing
-ECO after the ECO stage, missed hold at FF on one input path into the
+last finished layout, of run fri_engine pass 15 (commit ``42d4d01``), which
+adds a closing ECO after the ECO stage, missed hold at FF on one input path into the
 ingress (-6.2 ps) and clock slew at TT (64.9 ps) in sign-off.
 
 Clocks

@@ -40,7 +40,11 @@ signoff`` at ``a727039``, SIGNOFF FAIL on hold (five input paths, worst at
 FF) and port skew, whose TNS counts setup only. Pass 15's fix row is the closing ECO's exit
 on its own extraction, after a route from the guides with no marker; its
 sign-off row is ``make signoff`` at ``42d4d01``, SIGNOFF FAIL on hold (one
-input path at FF) and clock slew (64.9 ps at TT). Pass 8 is the clean build, ``make signoff``
+input path at FF) and clock slew (64.9 ps at TT). Pass 16 rebuilt both
+levels at ``5051b5a``; its lane row is its sign-off, its top and ECO exit
+rows gave pass 14's figures again, and its fix row is the closing ECO's own
+view after its repairs, before a route from the guides that had not ended
+when the row was written. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -111,6 +115,10 @@ fri_engine pass-14 (ECO exit)  ECO swaps       +12.4           --            -30
 fri_engine pass-14 (sign-off)  sign-off        +10.2           0             -30.7          0         0          6,251
 fri_engine pass-15 (fix)       closing ECO     +9.2            --            -5.6           --        0 rtr      --
 fri_engine pass-15 (sign-off)  sign-off        +9.2            0             -6.2           0         0          6,261
+fri_lane pass-16               sign-off        +9.3            0             +6.8           0         0          3,904
+fri_engine pass-16             global route    -43.2 *est.*    -5,552.5      --             0         --         --
+fri_engine pass-16 (ECO exit)  ECO swaps       +12.4           --            -30.2          --        0 rtr      --
+fri_engine pass-16 (fix)       closing ECO     +4.2            --            +10.1          --        --         --
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane
@@ -127,5 +135,6 @@ and the lanes' clock*, *fri_engine pass 8: the clean build*, *fri_engine pass 9:
 *fri_engine pass 12: the clean build, ECO rules of spacing alone*,
 *fri_engine pass 13: the clean build with the post-route swaps*,
 *fri_engine pass 14: the register file's core reset and shift with scan_en
-free*, *fri_engine pass 15: the closing ECO*, and the cell counts in *First synthesis and the
+free*, *fri_engine pass 15: the closing ECO*, *fri_engine pass 16: the
+closing ECO with sized clock buffers*, and the cell counts in *First synthesis and the
 lane count*.

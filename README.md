@@ -28,32 +28,44 @@ sign-off. Two changes came after the last signed-off run, pass 13 (commit
   `d1a175d`). Pass 13 held `scan_en` at 1, which left every register behind
   a clock gate untimed in shift mode.
 
-Run *pass 14* rebuilt both levels from an empty build folder with these
-changes: fri_lane passes sign-off (SIGNOFF PASS, 27 checks; shift hold
-+6.75 ps at FF, 22,116 endpoints timed), and fri_engine failed on hold at
-FF (-30.7 ps, five `in_data` paths into the ingress slots) and clk_core's
-port skew (52.5 ps at SS). Run *pass 15* adds a closing ECO stage to the
-top (`make engine-fix`, flow/fri_engine/eco_fix.tcl): a BUFx2 ahead of each
-group of early clk_core registers, hold repair, and a route from the
-guides with no marker. Its `make signoff` at commit `42d4d01`:
+The last finished layout of the current RTL is that of run *pass 15*, at
+commit `42d4d01`, whose `make signoff` gave:
 
 - fri_engine: SIGNOFF FAIL (27 checks passed; slack and clocks failed).
   One hold miss, -6.2 ps at FF in both modes, `in_data[511]` to
   `u_ingress.g_slot[3].slot_data[127]` (TT +1.0 ps, SS +10.1 ps). Clock
-  slew 64.9 ps at TT (limit 60) on 17 clock pins behind the closing ECO's
-  BUFx2 on `clknet_leaf_17_clk_core_regs`. clk_core's port skew now passes:
-  41.0 / 42.9 / 44.6 ps at SS / TT / FF (limit 45.45). Setup passes: +9.2
-  ps at SS, +82.4 at TT, +126.5 at FF. Shift mode, timed with `scan_en`
-  free (24,903 endpoints), passes setup (+653.4 ps at SS) and has the same
-  hold miss. Routing, DRC, LVS, IR, electrical, bench, coverage and mutants
-  pass.
+  slew 64.9 ps at TT (limit 60) on 17 clock pins behind a BUFx2 that the
+  closing ECO put on `clknet_leaf_17_clk_core_regs`. clk_core's port skew
+  passes: 41.0 / 42.9 / 44.6 ps at SS / TT / FF (limit 45.45). Setup
+  passes: +9.2 ps at SS, +82.4 at TT, +126.5 at FF. Shift mode, timed with
+  `scan_en` free (24,903 endpoints), passes setup (+653.4 ps at SS) and has
+  the same hold miss. Routing, DRC, LVS, IR, electrical, bench, coverage
+  and mutants pass.
+- fri_lane: SIGNOFF PASS (27 checks).
 - The own checks of the same run: flat timing fails on the same hold path
   (-6.22 ps at FF); flat core skew passes (98.12 ps at SS, limit 100), and
   so does flat hold into the lanes (+11.89 ps at FF). Scan shift, chain
   trace, four-state netlist simulation, netlist rate, scan-input proof,
   mutant equivalence and the figures check pass.
 
-The records are runs/fri_engine-pass14.rst and runs/fri_engine-pass15.rst,
+The closing ECO stage (`make engine-fix`, flow/fri_engine/eco_fix.tcl) at
+the current commit, `5051b5a`, puts a buffer ahead of each group of early
+clk_core registers and steps it up from BUFx2 through BUFx3, BUFx4f and
+BUFx6f until the slew at its clock pins, estimated, is at most 60 ps at
+every loaded corner; its hold repair takes 20 ps more uncertainty than the
+SDC's at the 1,072 clk_core registers that the data inputs reach; then it
+routes again from the global route's guides. Run *pass 16* rebuilt both
+levels at that commit from an empty build folder. fri_lane signed off
+again (SIGNOFF PASS, 27 checks), and the top's stages through the ECO stage
+gave pass 14's figures again. The closing ECO stepped three of its 11
+buffers up (a BUFx4f for 17 clock pins, 52.6 ps; two BUFx3 for 17 and 15,
+48.4 and 49.5 ps) and repaired hold to +10.1 ps, +26.4 ps into the
+registers that the data inputs reach, with setup at +4.2 ps, all in its
+own view before its route. That route from the guides had not ended when
+this was written (3,002 markers after its second pass), so pass 16 has no
+finished layout and no sign-off of the top.
+
+The records are runs/fri_engine-pass15.rst and runs/fri_engine-pass16.rst,
 with their layout pictures and the worst paths of their sign-off reports
 (runs/excerpts/).
 
@@ -132,17 +144,19 @@ columns.*
 
 Open against sign-off:
 
-- fri_engine with the current RTL and constraints (pass 15, commit
-  `42d4d01`): hold at FF on one path, `in_data[511]` into
-  `u_ingress.g_slot[3].slot_data[127]` (-6.2 ps; TT +1.0 ps), which the
-  closing ECO's repair view read at +10 ps before its route from the
-  guides, and the capture clock through `clkbuf_leaf_3_clk_core` came out
-  later; and clock slew at TT (64.9 ps, limit 60) on the 17 registers
-  behind the closing ECO's BUFx2 on `clknet_leaf_17_clk_core_regs`, a cell
-  chosen for its delay whose slew was not checked. A stronger buffer for
-  the larger groups and more hold margin on the ingress input paths, in a
-  new run of the closing ECO (about two hours), were not tried for want of
-  time. clk_core's port skew passes with 0.9 ps to spare at FF.
+- fri_engine with the current RTL and constraints: no layout of it has
+  passed sign-off. Pass 15 (commit `42d4d01`) missed hold at FF on one
+  path, `in_data[511]` into `u_ingress.g_slot[3].slot_data[127]` (-6.2 ps),
+  and clock slew at TT (64.9 ps, limit 60) behind the closing ECO's BUFx2.
+  The closing ECO at `5051b5a` sizes its clock buffers for slew and repairs
+  hold on the input paths with 20 ps more margin; its run in pass 16 had
+  not finished its route when this was written.
+- The closing ECO's extra hold uncertainty is set on the clock pins of the
+  registers that the data inputs reach, so it holds for their scan inputs
+  too: in pass 16 the repair's progress rows name an `SI` pin as the worst
+  endpoint in 119 of 128, the repair put delay cells on scan paths that
+  the input margin was not meant for. Setup in its view fell from +12.4 to
+  +4.2 ps; the paths behind that fall were not traced.
 - The top's incremental detailed route does not work: in passes 9 and 10,
   in the closing ECO's first run and in a hold touch-up on its database
   (flow/fri_engine/eco_hold.tcl, outside the build; it ran at commit
@@ -210,8 +224,8 @@ traced:
   ECO (flow/common/eco.tcl) and of flow/fri_engine/eco_top.tcl: the
   locking around legalization, the nets of changed cells, the route's
   DRT-1231 retry and the marker count. Shared procedures would change the
-  closing ECO's stage inputs and rerun it (about two hours); that was left
-  for the next run of the stage.
+  closing ECO's stage inputs and rerun it (about two hours); they have not
+  been written.
 - `start_held_reset` checks that the core reset's SLVERR answer leaves ERROR
   at 0, but its IRQ_STATUS check cannot tell a bit set by that answer from
   the aborted job's own error bit, which is set two cycles earlier while no
