@@ -4,19 +4,19 @@ fri_engine,bench_fold_latency,9
 fri_engine,bench_round_cycles,268
 fri_engine,bench_workload_end_ns,22106
 fri_engine,bench_workload_start_ns,16154
-fri_engine,cell_area_um2,6262.65
+fri_engine,cell_area_um2,6388.2
 fri_engine,core_area_um2,261798
 fri_engine,die_area_um2,264148
 fri_engine,excepted_endpoints,587
-fri_engine,exceptions,23
-fri_engine,hold_slack_ns,0.003317
+fri_engine,exceptions,22
+fri_engine,hold_slack_ns,0.009941
 fri_engine,max_delays_ns,0.909
 fri_engine,period_ns,0.909
-fri_engine,power_mw,459.879
-fri_engine,setup_slack_ns,0.011513
-fri_engine,synth_cells,22998
-fri_engine,timed_endpoints,36241
-fri_engine,wire_length_um,1.35332e+06
+fri_engine,power_mw,460.02
+fri_engine,setup_slack_ns,0.001725
+fri_engine,synth_cells,22962
+fri_engine,timed_endpoints,44145
+fri_engine,wire_length_um,1.36221e+06
 fri_lane,bench_cycles,6548
 fri_lane,bench_fold_latency,9
 fri_lane,bench_round_cycles,268
