@@ -7,14 +7,10 @@ reset each, and its ports and registers are given in *Umangite-FRI interface*.
 These notes give what the chip around it must provide and what it may assume.
 The files handed over are listed in *Umangite-FRI hand-off*.
 
-The port strips, pins and power grid described below are those of run
-fri_engine pass 13, a clean ``make signoff`` at commit ``6e1b469`` that gave
-SIGNOFF PASS at both levels, and the hand-off was collected from that build.
-The register file's handling of a core reset and the shift-mode constraints
-have changed since, and the top has not yet been signed off with them: its
-last finished layout, of run fri_engine pass 15 (commit ``42d4d01``), which
-adds a closing ECO after the ECO stage, missed hold at FF on one input path into the
-ingress (-6.2 ps) and clock slew at TT (64.9 ps) in sign-off.
+The port strips, pins, power grid and figures described below are those of
+run fri_engine pass 16, a clean ``make signoff`` at commit ``5051b5a`` that
+gave SIGNOFF PASS at both levels, and the hand-off was collected from that
+build.
 
 Clocks
 ------
@@ -246,29 +242,27 @@ carries a 10% derate and its figures there are estimates.
 Figures
 -------
 
-Every figure below comes from run fri_engine pass 13 (commit ``6e1b469``),
-whose sign-off runs ended in SIGNOFF PASS on both levels, before the register
-file's core-reset change and with shift mode timed with ``scan_en`` held at 1.
-Figures through the macros are estimates, since the macro has only a typical
-view.
+Every figure below comes from run fri_engine pass 16 (commit ``5051b5a``),
+whose sign-off runs ended in SIGNOFF PASS on both levels. Figures through
+the macros are estimates, since the macro has only a typical view.
 
 =========================  ==============================================  ============
 Figure                     Signed off                                      Run
 =========================  ==============================================  ============
 Outline                    726.84 x 363.42 um (264,148 um2)                fixed at RTL
                                                                            freeze
-Top cell area              6,262.6 um2, the lanes left out                 pass 13
-Lane cell area             3,904.0 um2 a lane, with 10 macros              pass 13
-Power on the workload      459.9 mW at TT, 437.2 mW in the 80 macros       pass 13
-Setup slack at SS          +11.5 ps inside, +38.8 ps at the outputs        pass 13
-Setup slack at TT          +136.6 ps inside, +126.5 ps at the outputs      pass 13
-Setup slack at FF          +183.6 ps inside, +176.8 ps at the outputs      pass 13
-Hold slack, worst          +6.2 ps at SS, +6.9 ps at TT, +3.3 ps at FF     pass 13
-Port registers' skew       clk_core 44.9 ps, clk_fabric 33.3 ps,           pass 13
-                           clk_axi 12.5 ps at SS
-Core skew, flat            86.77 ps at SS, 72.67 ps at FF                  pass 13
-Drop, top's share          VDD 1.822%, VSS 1.854%, against 2.0%            pass 13
-Drop, top plus lane        VDD 2.185%, VSS 2.252%, against 2.5%            pass 13
-Round of a full tile and   268 and 9 cycles, on RTL and on the final       pass 13
+Top cell area              6,388.2 um2, the lanes left out                 pass 16
+Lane cell area             3,904.0 um2 a lane, with 10 macros              pass 16
+Power on the workload      460.0 mW at TT, 437.2 mW in the 80 macros       pass 16
+Setup slack at SS          +1.7 ps inside, +13.0 ps at the outputs         pass 16
+Setup slack at TT          +128.1 ps inside, +81.3 ps at the outputs       pass 16
+Setup slack at FF          +177.6 ps inside, +125.4 ps at the outputs      pass 16
+Hold slack, worst          +24.2 ps at SS, +14.8 ps at TT, +9.9 ps at FF   pass 16
+Port registers' skew       clk_core 40.0 ps, clk_fabric 37.1 ps,           pass 16
+                           clk_axi 12.9 ps at SS
+Core skew, flat            95.21 ps at SS, 77.62 ps at FF                  pass 16
+Drop, top's share          VDD 1.823%, VSS 1.854%, against 2.0%            pass 16
+Drop, top plus lane        VDD 2.185%, VSS 2.252%, against 2.5%            pass 16
+Round of a full tile and   268 and 9 cycles, on RTL and on the final       pass 16
 fold latency               netlists (``make engine-rate``)
 =========================  ==============================================  ============

@@ -42,9 +42,10 @@ on its own extraction, after a route from the guides with no marker; its
 sign-off row is ``make signoff`` at ``42d4d01``, SIGNOFF FAIL on hold (one
 input path at FF) and clock slew (64.9 ps at TT). Pass 16 rebuilt both
 levels at ``5051b5a``; its lane row is its sign-off, its top and ECO exit
-rows gave pass 14's figures again, and its fix row is the closing ECO's own
-view after its repairs, before a route from the guides that had not ended
-when the row was written. Pass 8 is the clean build, ``make signoff``
+rows gave pass 14's figures again, its fix row is the closing ECO's exit on
+its own extraction, after a route from the guides with no marker, and its
+sign-off row is ``make signoff`` at ``5051b5a``, SIGNOFF PASS at both
+levels. Pass 8 is the clean build, ``make signoff``
 from an empty build folder, its top on 12 threads; its TNS adds sign-off's
 setup misses at SS, outputs included. Area is the standard-cell area without fill, taps and macros.
 The DRC count adds the router's markers to the deck's markers in rules that
@@ -118,7 +119,8 @@ fri_engine pass-15 (sign-off)  sign-off        +9.2            0             -6.
 fri_lane pass-16               sign-off        +9.3            0             +6.8           0         0          3,904
 fri_engine pass-16             global route    -43.2 *est.*    -5,552.5      --             0         --         --
 fri_engine pass-16 (ECO exit)  ECO swaps       +12.4           --            -30.2          --        0 rtr      --
-fri_engine pass-16 (fix)       closing ECO     +4.2            --            +10.1          --        --         --
+fri_engine pass-16 (fix)       closing ECO     +1.7            --            +9.5           --        0 rtr      --
+fri_engine pass-16 (sign-off)  sign-off        +1.7            0             +9.9           0         0          6,388
 =============================  ==============  ==============  ============  =============  ========  =========  =============
 
 The causes and fixes behind the lane's runs are in the run records *fri_lane

@@ -13,68 +13,36 @@ sequencer, a four-entry challenge buffer, an AXI4-Lite register file and a
 macros in the north row, buffer B in the south row facing the spine, the
 multiplier in the band between them.*
 
-**Status.** The current design is not signed off at the top. fri_lane is
-signed off; fri_engine's layout of the current RTL has not yet passed
-sign-off. Two changes came after the last signed-off run, pass 13 (commit
-`6e1b469`):
+**Status.** The current design is signed off at both levels. Run *pass
+16*, a clean `make signoff` from an empty build folder at commit `5051b5a`,
+gave SIGNOFF PASS for fri_lane (27 checks) and for fri_engine (29 checks),
+and every own check of the same run passed: flat timing, scan shift and
+chain trace, four-state simulation of both final netlists, netlist rate,
+scan-input proof, mutant equivalence, the checks' own cases and the figures
+check. The hand-off (runs/handoff_manifest.txt, `make handoff`) was
+collected from that build, at commit `6ead99e`, which changes no stage
+input of `5051b5a`.
 
-- The register file now clears ERROR when it first sees the core domain in
-  reset, and a START or BASIS_CMD that the core's reset answers with SLVERR
-  records nothing (commit `4c72eef`, *Umangite-FRI interface*, *Resets*).
-  The testbench's `core_reset_error` and `start_held_reset` failed on the
-  old register file and pass on the new one.
-- Shift mode is timed with `scan_en` free at both levels, and the top's
-  shift clocks are one scan clock in phase on every clock port (commit
-  `d1a175d`). Pass 13 held `scan_en` at 1, which left every register behind
-  a clock gate untimed in shift mode.
+The design signed off includes the register file's handling of a core
+reset: ERROR is cleared when the register file first sees the core domain
+in reset, and a START or BASIS_CMD that the core's reset answers with
+SLVERR records nothing (commit `4c72eef`, *Umangite-FRI interface*,
+*Resets*); the testbench's `core_reset_error` and `start_held_reset`
+check it. Shift mode is timed with `scan_en` free at both levels, with the
+top's shift clocks one scan clock in phase on every clock port (commit
+`d1a175d`).
 
-The last finished layout of the current RTL is that of run *pass 15*, at
-commit `42d4d01`, whose `make signoff` gave:
+The top's layout ends with a closing ECO stage (`make engine-fix`,
+flow/fri_engine/eco_fix.tcl) after the ECO stage: a buffer ahead of each
+group of early clk_core registers, stepped up from BUFx2 until the slew at
+its clock pins is at most 60 ps, hold repair with 20 ps more uncertainty at
+the clk_core registers that the data inputs reach and 12 ps more at the
+lanes' clock pins, and a route from the global route's guides. The margins
+are thin: setup +1.7 ps at SS, and clk_core's port skew 43.9 ps at FF
+against 45.45 ps (see *Open items and known weaknesses*).
 
-- fri_engine: SIGNOFF FAIL (27 checks passed; slack and clocks failed).
-  One hold miss, -6.2 ps at FF in both modes, `in_data[511]` to
-  `u_ingress.g_slot[3].slot_data[127]` (TT +1.0 ps, SS +10.1 ps). Clock
-  slew 64.9 ps at TT (limit 60) on 17 clock pins behind a BUFx2 that the
-  closing ECO put on `clknet_leaf_17_clk_core_regs`. clk_core's port skew
-  passes: 41.0 / 42.9 / 44.6 ps at SS / TT / FF (limit 45.45). Setup
-  passes: +9.2 ps at SS, +82.4 at TT, +126.5 at FF. Shift mode, timed with
-  `scan_en` free (24,903 endpoints), passes setup (+653.4 ps at SS) and has
-  the same hold miss. Routing, DRC, LVS, IR, electrical, bench, coverage
-  and mutants pass.
-- fri_lane: SIGNOFF PASS (27 checks).
-- The own checks of the same run: flat timing fails on the same hold path
-  (-6.22 ps at FF); flat core skew passes (98.12 ps at SS, limit 100), and
-  so does flat hold into the lanes (+11.89 ps at FF). Scan shift, chain
-  trace, four-state netlist simulation, netlist rate, scan-input proof,
-  mutant equivalence and the figures check pass.
-
-The closing ECO stage (`make engine-fix`, flow/fri_engine/eco_fix.tcl) at
-the current commit, `5051b5a`, puts a buffer ahead of each group of early
-clk_core registers and steps it up from BUFx2 through BUFx3, BUFx4f and
-BUFx6f until the slew at its clock pins, estimated, is at most 60 ps at
-every loaded corner; its hold repair takes 20 ps more uncertainty than the
-SDC's at the 1,072 clk_core registers that the data inputs reach; then it
-routes again from the global route's guides. Run *pass 16* rebuilt both
-levels at that commit from an empty build folder. fri_lane signed off
-again (SIGNOFF PASS, 27 checks), and the top's stages through the ECO stage
-gave pass 14's figures again. The closing ECO stepped three of its 11
-buffers up (a BUFx4f for 17 clock pins, 52.6 ps; two BUFx3 for 17 and 15,
-48.4 and 49.5 ps) and repaired hold to +10.1 ps, +26.4 ps into the
-registers that the data inputs reach, with setup at +4.2 ps, all in its
-own view before its route. That route from the guides had not ended when
-this was written (3,002 markers after its second pass), so pass 16 has no
-finished layout and no sign-off of the top.
-
-The records are runs/fri_engine-pass15.rst and runs/fri_engine-pass16.rst,
-with their layout pictures and the worst paths of their sign-off reports
-(runs/excerpts/).
-
-Until the top passes again, the figures below are those of pass 13, which
-signed off both levels (SIGNOFF PASS, 27 and 29 checks) for the design as it
-was at `6e1b469`. They do not include the register file's change and time
-shift mode with `scan_en` held at 1. The last hand-off
-(runs/handoff_manifest.txt, `make handoff`) was collected from pass 13's
-build.
+The run record is runs/fri_engine-pass16.rst, with its layout picture and
+the worst paths of its sign-off report (runs/excerpts/fri_engine-pass16.txt).
 
 The way there is in runs/runs.rst and the run records. RTL was frozen at
 commit `2241bee`. Since then the pass-through (commit `8b845bd`, review item
@@ -84,50 +52,48 @@ um and 9.996 um channels.
 
 ## Targets and results
 
-Figures come from run fri_engine pass 13 at commit `6e1b469` (both levels'
-sign-off runs and the own checks of the same `make signoff`), of the design
-before the register file's core-reset change and with shift mode timed with
-`scan_en` held at 1; the lane's are those of run fri_lane pass-5 again to the
-digit, and pass 14's lane sign-off gave the same. Figures through the macros rest on their
-typical-only view and are estimates. The earlier passes' figures are in
-runs/runs.rst and the run records.
+Figures come from run fri_engine pass 16 at commit `5051b5a` (both levels'
+sign-off runs and the own checks of the same `make signoff`); the lane's
+are those of run fri_lane pass-5 again to the digit. Figures through the
+macros rest on their typical-only view and are estimates. The earlier
+passes' figures are in runs/runs.rst and the run records.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS | 909 ps (1.1 GHz) | setup +11.5 ps | fri_engine pass 13 |
-| AXI4-Lite and fabric clocks | 1,818 ps, 1,000 ps | met at SS (worst output +38.8 ps, `scan_out[8]`) | fri_engine pass 13 |
-| Setup at TT and FF | slack at least 0 | +136.6 ps, +183.6 ps (outputs +126.5, +176.8) | fri_engine pass 13 |
-| Hold, 8 ps uncertainty, SS / TT / FF | slack at least 0 | +6.2 / +6.9 / +3.3 ps | fri_engine pass 13 |
+| Core clock at SS | 909 ps (1.1 GHz) | setup +1.7 ps | fri_engine pass 16 |
+| AXI4-Lite and fabric clocks | 1,818 ps, 1,000 ps | met at SS: clk_axi +218.94 ps, clk_fabric +34.50 ps (`scan_out[40]`) in the flat check | `make check-flat-timing`, pass 16 |
+| Setup at TT and FF | slack at least 0 | +128.1 ps, +177.6 ps (outputs +81.3, +125.4) | fri_engine pass 16 |
+| Hold, 8 ps uncertainty, SS / TT / FF | slack at least 0 | +24.2 / +14.8 / +9.9 ps | fri_engine pass 16 |
 | Setup uncertainty 3% | 27.3 ps on clk_core | in the SDC | constraints/fri_engine |
-| Port budgets, ingress and egress 40%, challenge 50%, AXI4-Lite 45%, pass-through 45% | slack at least 0 | met; outputs +38.8 ps at SS | fri_engine pass 13 |
-| Port registers' skew | 45.45 ps (clk_core), 50 ps (clk_fabric) | 44.9 ps, 33.3 ps at SS | fri_engine pass 13 |
-| Core skew across the hierarchy, flat | at most 100 ps | 86.77 ps at SS, 72.67 ps at FF | `make check-flat-timing`, pass 13 |
-| Timing across the hierarchy, flat | slack at least 0 | setup +11.51 ps at SS; hold +6.21 ps at SS, +2.70 ps at FF | `make check-flat-timing`, pass 13 |
-| Clock slew | at most 60 ps at TT | 39.2 ps top, 24.6 ps lane | fri_engine pass 13 |
-| Slew and capacitance | Liberty's limits, slew 320 ps | met at SS, TT and FF; worst slew 308.3 ps at SS | fri_engine pass 13 |
-| Round of a full tile | at most 268 cycles | 268 on RTL and on the final netlists | bench `workload`, `make engine-rate`, pass 13 |
-| Fold latency | at most 9 cycles | 9 on RTL and on the final netlists | bench `workload`, `make engine-rate`, pass 13 |
-| Instances | about 26,000 a lane, 17,000 at the top, 225,000 in all | 26,844 a lane, 36,829 placed at the top (22,998 synthesized); 197,197 in sign-off's count over both levels | fri_engine pass 13 |
-| SRAM macros | 80 fakeram_256x64 | 80 (10 a lane) | fri_engine pass 13 |
-| Lane utilization | starts at 52%, at most 70% | 54.1% final (cells and macros over the core) | `make check-figures`, pass 13 |
-| Channels between lanes | at most 12 um | 9.996 um | `make check-figures`, pass 13 |
-| SLVT share | at most 35% of instances | 0.44% lane, 1.66% top | `make check-figures`, pass 13 |
-| IR drop, top's share | 2.0% a rail | VDD 1.822%, VSS 1.854% | fri_engine pass 13 |
-| IR drop, lane's share | 0.5% a rail | VDD 0.363%, VSS 0.397% | fri_lane, pass 13 |
-| IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.252% | `make check-figures`, pass 13 |
-| Routing layers | lanes M1 to M6, top to M7, M8 and M9 power | as set; no signal net above M7 | fri_engine pass 13 |
-| Modes | functional and scan shift | lane: both signed off with `scan_en` free in shift (pass 14); top: pass 13 signed off shift with `scan_en` held at 1, which left the gated registers untimed; passes 14 and 15 time shift with `scan_en` free (24,903 endpoints) and miss hold there as in func, so shift at the top is open; 43 chains flush on pass 13's netlists | fri_lane pass 14; fri_engine pass 13, `make engine-scan` |
-| Die outline | fixed at RTL freeze, 2:1 | 726.84 x 363.42 um, 264,148 um2, within its goal | fri_engine pass 13 |
+| Port budgets, ingress and egress 40%, challenge 50%, AXI4-Lite 45%, pass-through 45% | slack at least 0 | met; outputs +13.0 ps at SS (`sts_write[7]`) | fri_engine pass 16 |
+| Port registers' skew | 45.45 ps (clk_core), 50 ps (clk_fabric) | clk_core 40.0 / 42.1 / 43.9 ps at SS / TT / FF; clk_fabric 37.1 ps at SS | fri_engine pass 16 |
+| Core skew across the hierarchy, flat | at most 100 ps | 95.21 ps at SS, 77.62 ps at FF | `make check-flat-timing`, pass 16 |
+| Timing across the hierarchy, flat | slack at least 0 | setup +1.73 ps at SS; hold +21.06 ps at SS, +6.61 ps at FF | `make check-flat-timing`, pass 16 |
+| Clock slew | at most 60 ps at TT | 52.7 ps top, 24.6 ps lane | fri_engine pass 16 |
+| Slew and capacitance | Liberty's limits, slew 320 ps | met at SS, TT and FF; worst slew 308.6 ps at SS | fri_engine pass 16 |
+| Round of a full tile | at most 268 cycles | 268 on RTL and on the final netlists | bench `workload`, `make engine-rate`, pass 16 |
+| Fold latency | at most 9 cycles | 9 on RTL and on the final netlists | bench `workload`, `make engine-rate`, pass 16 |
+| Instances | about 26,000 a lane, 17,000 at the top, 225,000 in all | 26,844 a lane, 38,111 placed at the top (22,962 synthesized); 197,154 in sign-off's count over both levels | fri_engine pass 16 |
+| SRAM macros | 80 fakeram_256x64 | 80 (10 a lane) | fri_engine pass 16 |
+| Lane utilization | starts at 52%, at most 70% | 54.1% final (cells and macros over the core) | `make check-figures`, pass 16 |
+| Channels between lanes | at most 12 um | 9.996 um | `make check-figures`, pass 16 |
+| SLVT share | at most 35% of instances | 0.44% lane, 1.72% top | `make check-figures`, pass 16 |
+| IR drop, top's share | 2.0% a rail | VDD 1.823%, VSS 1.854% | fri_engine pass 16 |
+| IR drop, lane's share | 0.5% a rail | VDD 0.363%, VSS 0.397% | fri_lane, pass 16 |
+| IR drop, top plus lane | 2.5% a rail | VDD 2.185%, VSS 2.252% | `make check-figures`, pass 16 |
+| Routing layers | lanes M1 to M6, top to M7, M8 and M9 power | as set; no signal net above M7 | fri_engine pass 16 |
+| Modes | functional and scan shift | both signed off at both levels, shift timed with `scan_en` free; 43 chains flush on the final netlists | fri_lane and fri_engine pass 16, `make engine-scan` |
+| Die outline | fixed at RTL freeze, 2:1 | 726.84 x 363.42 um, 264,148 um2, within its goal | fri_engine pass 16 |
 | Withdrawn 256x128 shape | absent, fails at link | a reference fails at link (`make test-kit`); none in what CI builds (`make ci-withdrawn`) | CI |
-| Lane setup / hold | slack at least 0 | +9.3 / +6.8 ps | fri_lane, pass 13 |
-| Lane clock skew / port skew | 100 ps / 45.45 ps | 45.5 ps / 25.0 ps at SS | fri_lane, pass 13 |
-| DRC, LVS, routing | no marker | 0 on both levels, LVS pass | pass 13 |
-| Power on the workload | | lane 54.7 mW; top 459.9 mW, 437.2 mW of it in the 80 macros | pass 13 |
-| Bench, coverage, mutants | all pass; 90%; 85%, 70% control | 17 of 17 (12 tests); 100% lines, 99.3% branches; 30 of 30, 19 of 20 control | CI at `63c3627` |
+| Lane setup / hold | slack at least 0 | +9.3 / +6.8 ps | fri_lane, pass 16 |
+| Lane clock skew / port skew | 100 ps / 45.45 ps | 45.5 ps / 25.0 ps at SS | fri_lane, pass 16 |
+| DRC, LVS, routing | no marker | 0 on both levels, LVS pass | pass 16 |
+| Power on the workload | | lane 54.7 mW; top 460.0 mW, 437.2 mW of it in the 80 macros | pass 16 |
+| Bench, coverage, mutants | all pass; 90%; 85%, 70% control | 17 of 17; 100% lines, 99.3% branches; 30 of 30, 19 of 20 control | fri_engine pass 16 |
 
-![fri_engine final layout, pass 13](runs/img/fri_engine_pass13_layout.png)
+![fri_engine final layout, pass 16](runs/img/fri_engine_pass16_layout.png)
 
-*fri_engine's final layout of run fri_engine pass 13, drawn by the script of
+*fri_engine's final layout of run fri_engine pass 16, drawn by the script of
 `make engine-images` (flow/fri_engine/layout_images.tcl): four lanes north
 and four south of the spine, and the top's M7 wires straight over the lanes
 between the port buffers in the edge strips and their buffers at the
@@ -142,47 +108,41 @@ columns.*
 
 ## Open items and known weaknesses
 
-Open against sign-off:
+Open against sign-off: nothing. Both levels are signed off (pass 16); the
+items below are weaknesses of that run, or questions that were not traced.
 
-- fri_engine with the current RTL and constraints: no layout of it has
-  passed sign-off. Pass 15 (commit `42d4d01`) missed hold at FF on one
-  path, `in_data[511]` into `u_ingress.g_slot[3].slot_data[127]` (-6.2 ps),
-  and clock slew at TT (64.9 ps, limit 60) behind the closing ECO's BUFx2.
-  The closing ECO at `5051b5a` sizes its clock buffers for slew and repairs
-  hold on the input paths with 20 ps more margin; its run in pass 16 had
-  not finished its route when this was written.
+- The margins are thin: setup +1.7 ps at SS inside the top
+  (`u_egress.read_select[2]` to `u_egress.g_out[3].stored[122]`), flat
+  hold +6.61 ps at FF (lane 5's `tx_data[72]` into the egress), clk_core's
+  port skew 43.9 ps at FF against 45.45 ps, and flat core skew 95.21 ps at
+  SS against 100 ps.
 - The closing ECO's extra hold uncertainty is set on the clock pins of the
   registers that the data inputs reach, so it holds for their scan inputs
-  too: in pass 16 the repair's progress rows name an `SI` pin as the worst
-  endpoint in 119 of 128, the repair put delay cells on scan paths that
-  the input margin was not meant for. Setup in its view fell from +12.4 to
-  +4.2 ps; the paths behind that fall were not traced.
+  too. In pass 16 its repair put in 1,334 delay cells; 862 of them lie on
+  paths that end at `SI` pins, which the input margin was not meant for,
+  31 end at `D` pins and 441 feed logic. Setup in the stage's own view fell
+  from +12.4 to +4.2 ps over the repair, and it read +1.7 ps after the
+  route; the paths behind that fall were not traced.
 - The top's incremental detailed route does not work: in passes 9 and 10,
   in the closing ECO's first run and in a hold touch-up on its database
   (flow/fri_engine/eco_hold.tcl, outside the build; it ran at commit
   `42d4d01` from the rule in its header) it stopped with DRT-1231 on a cell
   that the ECO had not touched and then kept hundreds of markers (424,
   872), so every change to the routed top costs a route from the guides
-  (1 h 46 min on 12 threads). The cause is not traced.
+  (1 h 29 min in pass 16, on 12 threads). The cause is not traced.
 - The out_ready tree (`flow/fri_engine/ready_tree.tcl`) expects one pop gate
   that feeds every output register's load select. Synthesis of the new
   register file's netlist merged pop with another term into an AND2 that
   feeds 406 of the 512 load selects, so the tree now clones that gate at
   each leaf (31 clones). The clone adds a stage of about 40 ps after the
   leaf buffer (placement estimate), and pass 14's global route read -43.2
-  ps there, against -26.5 ps for pass 9's, the last such figure recorded;
-  the routed layout meets setup in sign-off (+13.8 ps inside at SS).
+  ps there (pass 16's the same), against -26.5 ps for pass 9's; the
+  routed layout meets setup in sign-off.
   A leaf that drives only a clone could be left out; that was not tried.
-
-Weaknesses of the last signed-off run (pass 13), or questions that were not
-traced:
-
-- The margins are thin: hold +3.3 ps at FF, flat hold +2.70 ps at FF, port
-  skew on clk_core 0.55 ps under its limit at SS.
 - The ECO's hold repair puts HB delay cells in the middle of long wires and
-  on setup-tight paths (pass 13's final database holds 1,673 HB cells among
-  2,289 hold cells). The post-route swap stage mends what sign-off would see
-  (three swaps in pass 13), not the cause.
+  on setup-tight paths (pass 16's final database holds 2,894 HB cells among
+  3,398 hold cells). The post-route swap stage mends what sign-off would see
+  (three swaps in pass 16), not the cause.
 - Port wires down the channels (review R35): the global route puts many port
   wires on M2 to M6 along a channel or an end gap, where no repeater can
   stand, while M7 over the lanes is about 9% used. The ECO's driver sizing
